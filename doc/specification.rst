@@ -1,0 +1,487 @@
+Richford-FBC specification
+==========================
+
+Richford-FBC is the frame buffer compression encoder of the SoC memory
+subsystem. It takes tiles of 16x16 pixels in 10-bit YCbCr 4:2:0 on a 128-bit
+AXI4-Stream slave, compresses every tile to exactly 256 bytes, and writes each
+result as one 16-beat AXI4 write burst. Four identical encoder lanes
+(``fbc_lane``, instances ``u_lane_0`` to ``u_lane_3``) do the compression. The
+top level ``fbc_encoder``, called the spine, deals whole tiles to the lanes,
+returns their bursts to the AXI4 write master, and holds the APB register
+file and the interface of the thermal and voltage sensor ``fbc_sensor``.
+
+The process is ASAP7 with the kit's fakeram7 SRAM views. The core clock
+``clk`` runs at 900 MHz (1.111 ns) at the SS corner, 0.63 V, 100 C. The APB
+clock ``pclk`` runs at 200 MHz and is asynchronous to ``clk``.
+
+Ports and registers are specified in the interface specification. This
+document gives the function, the microarchitecture, the floorplan and the
+plans for clocks, power and test.
+
+Levels
+------
+
+========================  ==========================  ======================
+Level                     Module                      Instances
+========================  ==========================  ======================
+top (spine)               ``fbc_encoder``             1
+hardened partition        ``fbc_lane``                ``u_lane_0`` to ``u_lane_3``
+black box                 ``fbc_sensor``              ``u_sensor``
+========================  ==========================  ======================
+
+Each lane holds five SRAMs, so the flat design holds 20 SRAMs and the sensor,
+21 macros.
+
+The lane parameter ``STREAMS`` sets the number of plane streams a tile is
+priced in. The legal values are 12 to 16. It changes area, never the tile
+rate. Its value is set in the RTL default of ``fbc_lane`` and is never
+overridden at instantiation, so every lane is the same hardened block.
+
+Compression function
+--------------------
+
+This section is bit-exact. The reference model implements it and the RTL must
+produce the same bursts.
+
+Tile format
+~~~~~~~~~~~
+
+A tile is 32 beats. Beat *b* carries samples 12b to 12b+11, sample 12b+j in
+``tdata[10j+9:10j]``. Bits 127:120 are zero and are not read. The 384
+samples of a tile are, in order, 256 Y samples of the 16x16 tile in raster
+order, 64 Cb samples of the 8x8 block in raster order and 64 Cr samples in
+raster order. ``tlast`` marks beat 31 and ``tuser[0]`` marks beat 0 of the
+first tile of a frame.
+
+Centring and transform
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample *v* is centred as x = v - 512, a signed value from -512 to 511.
+The transform is the two-level integer Haar lifting transform (S-transform)
+on 4x4 blocks. All shifts below are arithmetic (floor division by two).
+
+One level on a 2x2 block with a = x(r, c), b = x(r, c+1), c' = x(r+1, c) and
+d = x(r+1, c+1)::
+
+    h0 = a  - b        l0 = b  + (h0 >>> 1)
+    h1 = c' - d        l1 = d  + (h1 >>> 1)
+    LH = l0 - l1       LL = l1 + (LH >>> 1)
+    HH = h0 - h1       HL = h1 + (HH >>> 1)
+
+HL is high-pass across columns and low-pass across rows, LH the reverse. A
+4x4 block holds four 2x2 blocks, numbered q = 0 (top left), 1 (top right),
+2 (bottom left) and 3 (bottom right). The first level gives LL1(q), LH1(q),
+HL1(q) and HH1(q) for each q. The second level applies the same equations to
+a = LL1(0), b = LL1(1), c' = LL1(2), d = LL1(3) and gives LL2, LH2, HL2 and
+HH2.
+
+LL coefficients stay within -512 to 511, LH and HL within -1023 to 1023 and
+HH within -2046 to 2046, so every coefficient fits 12 bits signed and every
+magnitude fits 11 bits, planes 0 to 10.
+
+Coefficient order
+~~~~~~~~~~~~~~~~~
+
+The 24 blocks of a tile are taken in transform order: the four Cb blocks,
+the four Cr blocks, then the sixteen Y blocks, each component's blocks in
+raster order. Block *n* in this order gives coefficients 16n to 16n+15:
+
+=====  ============================
+j      coefficient 16n + j
+=====  ============================
+0      LL2
+1      LH2
+2      HL2
+3      HH2
+4-7    LH1(q), q = j - 4
+8-11   HL1(q), q = j - 8
+12-15  HH1(q), q = j - 12
+=====  ============================
+
+This stored order is also the order of the payload.
+
+Streams
+~~~~~~~
+
+A stream is a group of coefficients of one component that is priced and cut
+as one. With ``STREAMS`` = 16 the streams are:
+
+====  =====================  ===========  =================
+s     members                count N(s)   weight w(s)
+====  =====================  ===========  =================
+0     Y LL2                  16           16
+1     Y LH2                  16           4
+2     Y HL2                  16           4
+3     Y HH2                  16           1
+4     Y LH1                  64           1
+5     Y HL1                  64           1
+6     Y HH1                  64           1/4
+7     Cb LL2 and Cr LL2      8            16
+8     Cb LH2, HL2 and HH2    12           4
+9     Cb LH1                 16           1
+10    Cb HL1                 16           1
+11    Cb HH1                 16           1/4
+12    Cr LH2, HL2 and HH2    12           4
+13    Cr LH1                 16           1
+14    Cr HL1                 16           1
+15    Cr HH1                 16           1/4
+====  =====================  ===========  =================
+
+The weights are the synthesis weights of the S-transform, the energy that a
+unit error in a coefficient puts into the reconstructed samples. A stream
+with several subbands takes the weight of its first member.
+
+A smaller ``STREAMS`` merges the level-1 chroma streams in this order:
+
+========  ===============================================
+STREAMS   merge added at this size
+========  ===============================================
+15        Cr LH1 and Cr HL1 become one stream (N = 32)
+14        Cb LH1 and Cb HL1 become one stream (N = 32)
+13        Cr LH1, HL1 and HH1 become one stream (N = 48)
+12        Cb LH1, HL1 and HH1 become one stream (N = 48)
+========  ===============================================
+
+Streams keep the order of the table above, Y first, then chroma LL2, then
+the Cb groups and the Cr groups. For example, with ``STREAMS`` = 14 stream 8
+is Cb LH2+HL2+HH2, 9 is Cb LH1+HL1, 10 is Cb HH1, 11 is Cr LH2+HL2+HH2, 12 is
+Cr LH1+HL1 and 13 is Cr HH1.
+
+Top plane and kept planes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top plane T(s) of a stream is the highest magnitude plane in which any of
+its coefficients has a one. A stream whose coefficients are all zero has no
+top plane and codes nothing. Planes 0 to T(s) are coded, and the kept-plane
+count k(s) starts at T(s) + 1. Cutting a stream removes its lowest kept
+plane, so the kept planes are always T(s) down to T(s) - k(s) + 1.
+
+A coded coefficient takes k(s) magnitude bits and one sign bit, so a stream
+with k(s) > 0 costs N(s) x (k(s) + 1) payload bits and one with k(s) = 0
+costs none.
+
+Plane counts and slopes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The count C(s, p) is the number of coefficients of stream *s* with bit *p* of
+their magnitude set. Removing plane *p* of stream *s* costs the distortion
+w(s) x C(s, p) x 4^p and saves the rate R(s, p) = N(s) bits, or 2 x N(s) when
+*p* = T(s), because the signs go with the last plane. The slope is
+distortion over rate. It is computed in integers and stored as a 16-bit code
+whose integer order is its numeric order.
+
+The per-coefficient weight w(s) / N(s) is written as Q(s) / 2048 x 2^x(s),
+with a 12-bit mantissa Q(s) from 2048 to 4095:
+
+==================================  ======  ======  =====
+stream kind                         Q(s)    x(s)    E0(s)
+==================================  ======  ======  =====
+Y LL2                               2048    0       10
+Y LH2, Y HL2                        2048    -2      8
+Y HH2                               2048    -4      6
+Y LH1, Y HL1                        2048    -6      4
+Y HH1                               2048    -8      2
+chroma LL2                          2048    1       11
+chroma LH2+HL2+HH2                  2730    -2      8
+chroma LH1, chroma HL1              2048    -4      6
+chroma HH1                          2048    -6      4
+chroma LH1+HL1 (merged)             2048    -5      5
+chroma LH1+HL1+HH1 (merged)         2730    -6      4
+==================================  ======  ======  =====
+
+E0(s) is x(s) + 10. The value 2730 is 4/3 x 2048 rounded down. For a plane
+*p* with C(s, p) > 0::
+
+    P    = C(s, p) x Q(s)                      (at most 18 bits)
+    L    = position of the leading one of P    (11 to 17)
+    M    = P[L-1 : L-10]                       (the ten bits below it)
+    E    = L - 11 + 2p + E0(s) - (1 if p = T(s) else 0)
+    code = E x 1024 + M
+
+E lies between 1 and 37. A plane with C(s, p) = 0 has code 0, so it is
+always the cheapest to remove. The code 0xFFFF means that the stream has no
+plane left to remove, and is larger than any slope. Planes above T(s), and
+every plane of an all-zero stream, carry 0xFFFF.
+
+Allocation
+~~~~~~~~~~
+
+The payload of beats 1 to 15 holds 1,920 bits. The allocator starts from the
+rate with every plane kept, which counts coefficient bits only::
+
+    total = sum over s with k(s) > 0 of N(s) x (k(s) + 1)
+    removals = 0
+    while total > 1920 and removals < 112:
+        s = the stream whose lowest kept plane has the smallest code,
+            the lowest s among equal codes
+        total = total - N(s) x (2 if k(s) = 1 else 1)
+        k(s) = k(s) - 1
+        removals = removals + 1
+    while total > 1920:
+        for every s with k(s) > 0:
+            total = total - N(s) x (2 if k(s) = 1 else 1)
+            k(s) = k(s) - 1
+
+The first loop is the greedy rate-distortion cut. The second, the uniform
+drop, bounds the time of a tile whose cut needs more than 112 removals. No
+stream with k(s) = 0 is ever chosen by the first loop, because its code is
+0xFFFF and the total is then already within budget.
+
+Burst format
+~~~~~~~~~~~~
+
+The burst is 16 beats of 128 bits. Byte *i* of a beat is bits 8i+7 to 8i,
+and goes to burst address offset 16 x beat + i.
+
+Beat 0 is the header. Byte *s*, for *s* below ``STREAMS``, holds the top
+plane in bits 7 to 4 (15 for an all-zero stream) and the kept-plane count
+k(s) in bits 3 to 0. Bytes from ``STREAMS`` to 15 are zero. The header is
+16 bytes for every ``STREAMS``, so the payload budget is always 1,920 bits.
+
+Beats 1 to 15 hold the payload. Coefficients are taken in stored order. A
+coefficient of a stream with k(s) > 0 emits magnitude bits T(s) down to
+T(s) - k(s) + 1, highest first, then its sign (1 for a negative
+coefficient). Coefficients of streams with k(s) = 0 emit nothing. Payload bit
+*m* is bit m mod 128 of beat 1 + m / 128 (integer division), and the bits
+after the last coefficient are zero.
+
+Decoding
+~~~~~~~~
+
+The decoder reads the header, rebuilds every coefficient from its kept bits
+and sign, and inverts the transform. A coefficient with *d* = T(s) - k(s) + 1
+removed planes and a nonzero kept magnitude *m* is rebuilt as
+(m x 2^d) + 2^(d-1) when d > 0, and as *m* when d = 0, with its sign. The
+reference model's decoder reports the mean squared error and the peak error
+of each tile. The decoder is not part of the design.
+
+Lane microarchitecture
+----------------------
+
+A lane finishes a tile every 256 cycles. Four lanes take one tile every 64
+cycles, which is four pixels a cycle. The lane is a pipeline of five stages,
+each owning its memories:
+
+======================  ======================  ==========================  =======================
+stage                   reads                   writes                      worst case per tile
+======================  ======================  ==========================  =======================
+intake                  lane input port         tile SRAM, 64 words         64 cycles
+transform and count     tile SRAM               coefficient bank, counters  96 cycles
+slope write-out         plane counters          slope bank, start slopes    48 after the transform
+allocate                slope bank              kept-plane counts           252 cycles
+pack and send           coefficient bank        burst buffer, output port   88 cycles, then 16 beats
+======================  ======================  ==========================  =======================
+
+Memories
+~~~~~~~~
+
+=====================  =====================  =====================================================
+memory                 macro                  organisation
+=====================  =====================  =====================================================
+tile SRAM              ``fakeram7_128x64``    two halves of 64 words; word w of a half holds
+                                              samples 6w to 6w+5, sample 6w+j in bits 10j+9:10j
+coefficient bank A, B  ``fakeram7_128x64``    words 0 to 76; coefficient 5w+j in bits 12j+11:12j,
+                                              two's complement; bits 63:60 and unused slots zero
+slope bank A, B        ``fakeram7_256x32``    word 8s+r holds the codes of planes 2r (bits 15:0)
+                                              and 2r+1 (bits 31:16) of stream s, r = 0 to 5
+=====================  =====================  =====================================================
+
+Each SRAM has one port. Read data is registered in the macro and is valid in
+the cycle after the read. Every macro stands behind a wrapper
+(``fbc_sram_128x64``, ``fbc_sram_256x32``).
+
+Intake and the tile SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Intake writes one word a cycle, beat bits 59:0 to word 2b and bits 119:60
+to word 2b+1, into the half that the tile was given. Because intake uses the
+single port in every cycle of a tile, intake and transform never run
+together. The lane raises ``tile_ready`` only while no tile is in intake and
+no transform is waiting or running. The halves alternate from tile to tile.
+
+Transform and count
+~~~~~~~~~~~~~~~~~~~
+
+The transform reads chroma first, so that the nine chroma streams are counted
+and their slopes written while luma is still being transformed. It writes
+the 77 coefficient words in stored order and updates the plane counters. It
+starts only when a coefficient bank and a slope bank are free and the start
+slope set has been taken by the allocator, and it finishes within 96 cycles.
+
+Slope write-out
+~~~~~~~~~~~~~~~
+
+For each stream the write-out computes the six words of codes and writes
+them to the slope bank, word r = 0 first. Word 0 of each stream, which holds
+planes 0 and 1, is also loaded into the start slope set. The write-out also
+gives the top plane of every stream and the total with every plane kept. The
+luma streams need 42 writes after the transform ends, and the whole
+write-out ends within 48 cycles of it.
+
+Allocator
+~~~~~~~~~
+
+The allocator holds for each stream the code of the next removal (current)
+and the one after it (next), the kept-plane count and the top plane, and it
+holds the running total. It copies the start slope set, the top planes and
+the total in its first cycle, which frees the set for the next tile. One
+removal takes two cycles:
+
+1. A 16-way minimum over the current codes is registered, with its stream.
+2. The winner's rate is subtracted from the total and the new total is
+   compared with 1,920. The winner's current code is replaced by its next
+   code, its kept count falls by one, and the slope bank is read for the
+   plane after that. The read returns during the following first cycle.
+
+The loop stops at 112 removals, and the uniform drop then takes two cycles a
+step. With six cycles of start and finish a tile takes at most
+224 + 22 + 6 = 252 of the 256 cycles. At the end the kept-plane counts and
+top planes are copied to the packer, which works on that tile while the loop
+starts the next.
+
+Packer and burst buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The packer reads one coefficient word a cycle and appends the kept bits of
+its five coefficients to the burst buffer, a register file of 16 beats. It
+writes the header beat from its own copy of the kept counts and top planes.
+When the burst is complete the lane raises ``burst_ready`` and releases the
+coefficient bank. Each pulse of ``burst_pull`` returns the next beat on
+``out_data`` with ``out_valid`` two cycles later. The burst buffer is free
+for the next tile after the sixteenth pull.
+
+Bank lifetime
+~~~~~~~~~~~~~
+
+A coefficient bank is held from the start of its transform to the end of its
+pack, at most 96 + 48 + 252 + 88 = 484 cycles. Two banks serve one tile every
+256 cycles, because 484 is below 512.
+
+Internal interface between the lane's front and back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fbc_lane_front`` (intake, transform, counters, write-out) and
+``fbc_lane_back`` (allocator, packer, burst buffer) meet at these signals,
+all on ``clk``:
+
+=====================  ====  ==================  =====================================================
+signal                 dir   width               meaning
+=====================  ====  ==================  =====================================================
+``alloc_valid``        F>B   1                   a tile's slopes are written and the start set is loaded
+``alloc_take``         B>F   1                   one cycle: the allocator copied the start set
+``start_slopes``       F>B   32 x STREAMS        stream s: bits 32s+15:32s plane 0, 32s+31:32s+16 plane 1
+``top_planes``         F>B   4 x STREAMS         top plane of stream s in bits 4s+3:4s, 15 if all zero
+``rate_total``         F>B   13                  payload bits with every plane kept
+``tile_slope_bank``    F>B   1                   slope bank of the tile offered
+``tile_coef_bank``     F>B   1                   coefficient bank of the tile offered
+``slope_done``         B>F   1                   one cycle: the allocator has finished with a slope bank
+``slope_done_bank``    B>F   1                   which slope bank
+``coef_done``          B>F   1                   one cycle: the packer has finished with a coefficient bank
+``coef_done_bank``     B>F   1                   which coefficient bank
+``slope_rd_en``        B>L   1                   slope bank read
+``slope_rd_bank``      B>L   1
+``slope_rd_addr``      B>L   8
+``slope_rd_data``      L>B   32                  valid the cycle after ``slope_rd_en``
+``coef_rd_en``         B>L   1                   coefficient bank read
+``coef_rd_bank``       B>L   1
+``coef_rd_addr``       B>L   7
+``coef_rd_data``       L>B   60                  valid the cycle after ``coef_rd_en``
+``slope_wr_en``        F>L   1                   slope bank write, with bank, address and data
+``coef_wr_en``         F>L   1                   coefficient bank write, with bank, address and data
+=====================  ====  ==================  =====================================================
+
+The lane top routes each bank's single port to the front while the front
+writes it and to the back otherwise. The front never writes a bank that the
+back holds, so the two never meet on one port.
+
+Spine
+-----
+
+Dealer
+~~~~~~
+
+The input register sits at the left edge. The dealer takes a beat every
+second cycle at most and sends each tile whole to the next lane in strict
+rotation, ``u_lane_0`` to ``u_lane_3`` and round again. It moves to the next
+lane without a bubble when that lane's ``tile_ready`` is high, and holds
+``s_axis_tready`` low otherwise. From the input register to a lane's input
+register takes at most four cycles.
+
+The dealer counts beats itself. ``tuser[0]`` is read only on a tile's first
+beat and ``tlast`` is not needed, so a source that breaks the framing gets
+wrong image content but never moves the dealer off its own count. A beat
+whose ``tuser[0]`` is set starts a frame: the tile index returns to 0 and the
+frame takes the configuration copy that stands at that beat. A tile with
+index *n* is written to FRAME_BASE x 256 + 256 x n. A tile whose index is at
+or above FRAME_TILES is accepted and discarded, so no burst ever leaves the
+frame buffer, and the rotation does not advance for it.
+
+The dealer forms each tile's address when it accepts the tile's first beat
+and records it, with a flag that marks the frame's last tile, in a queue per
+lane as deep as the lane's tiles in flight (four).
+
+Dealing stops at the next tile boundary when CTRL.ENABLE is 0 in the copy,
+and after the APB reset reaches the ``clk`` domain.
+
+Write master
+~~~~~~~~~~~~
+
+The write master sits at the notch's inside corner. It grants lanes in the
+dealer's strict rotation, one whole burst at a time, so bursts leave in tile
+order. This keeps two bursts to one address in order when a frame restarts
+with the same base. The beats come from the granted lane through a pipelined
+return path up the spine and round the corner into a skid buffer at the port,
+which absorbs ``m_axi_wready`` falling mid-burst. The master pulls beats from
+the lane only while the skid buffer has room for every beat in flight. AW is
+issued when a lane is granted, and W follows AW order. Up to eight bursts may
+be outstanding. A B response with ``bresp[1]`` set counts a bus error; the
+burst is not repeated.
+
+Configuration and status crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CTRL, FRAME_BASE and FRAME_TILES are staged in the APB domain and cross
+together, only on a write of 1 to COMMIT.GO, by a request and acknowledge
+handshake. The APB side holds the transferred set in its own register during
+the transfer, so software may write the staged registers at any time. The
+``clk`` side takes the set in one cycle and acknowledges. A frame takes the
+copy that stands at its first beat, so a commit never splits a frame's
+settings.
+
+Tile, frame and error counts are kept on ``clk`` and cross to ``pclk`` in
+Gray code, so back-to-back events are never lost. The idle level and the
+reset levels cross through two-flop synchronizers.
+
+STATUS.IDLE is 0 from a write to COMMIT until the ``clk`` side has
+acknowledged it and two further ``pclk`` cycles have passed, so a read after
+a stop shows idle only when no tile was accepted before the stop took
+effect. Idle means that the dealer is between tiles, no lane holds a tile and
+no burst is outstanding.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through a two-flop synchronizer in
+its own domain; every other flop has a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. The lanes get a registered synchronous
+reset from the spine.
+
+While ``rst_n`` is asserted, ``s_axis_tready``, ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready`` are 0. After it is released, the
+``clk`` side requests a full copy of the committed configuration and holds
+``s_axis_tready`` low until it has arrived. It then accepts and discards
+beats until one with ``tuser[0]`` set, which starts the first tile, because
+the source is not reset with the block and may be in the middle of a tile.
+
+While ``presetn`` is asserted, ``apb_pready`` is 0, the registers hold their
+reset values and ``apb_irq`` is 0. The ``clk`` side sees the APB reset as a
+synchronized level, keeps its configuration copy and stops dealing at the
+next tile boundary. After ``presetn`` is released it requests a full copy,
+which carries ENABLE = 0 until software commits again. Tiles already in the
+lanes finish and are written.
+
+While either reset is asserted, the receiving side of every crossing follows
+its sender and reports no event. The memory controller is not reset with the
+block, so ``rst_n`` may be asserted only together with the controller's reset
+or while STATUS shows the block idle with dealing stopped.
