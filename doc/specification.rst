@@ -485,3 +485,42 @@ While either reset is asserted, the receiving side of every crossing follows
 its sender and reports no event. The memory controller is not reset with the
 block, so ``rst_n`` may be asserted only together with the controller's reset
 or while STATUS shows the block idle with dealing stopped.
+
+Clocks and modes
+----------------
+
+=========  ==========  ======================  ============================================
+clock      port        period                  domain
+=========  ==========  ======================  ============================================
+``clk``    ``clk``     1.111 ns (900 MHz)      lanes, spine, AXI4-Stream, AXI4
+``pclk``   ``pclk``    5.0 ns (200 MHz)        APB, interrupt, sensor
+=========  ==========  ======================  ============================================
+
+The two clocks are asynchronous. Timing is signed off at SS, 0.63 V, 100 C
+for setup and at FF for hold, with 5% on-chip variation on cells and nets,
+early and late. Clock uncertainty is 30 ps for setup and 10 ps for hold on
+``clk``, and 150 ps and 10 ps on ``pclk``.
+
+================  ================================================================================
+mode              conditions
+================  ================================================================================
+``func``          ``scan_en`` = 0, ``scan_mode`` = 0, both clocks at their own periods
+``scan_shift``    ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns (100 MHz), reset
+                  synchronizers bypassed
+================  ================================================================================
+
+Every path between ``clk`` and ``pclk`` goes through a synchronizer, a Gray
+code or the held word of a handshake, and is bounded by a maximum delay of
+one ``clk`` period so that the held word is stable before its qualifier
+arrives.
+
+Test
+----
+
+Scan replaces every functional flop except the reset synchronizers. There
+are ten chains: two in each lane (``scan_in[2k+1:2k]`` of ``u_lane_k``), one
+for the rest of ``clk`` (bit 8) and one for ``pclk`` (bit 9). Chains are
+stitched by location after placement, and no chain ends on a synchronizer's
+first stage. Clock gates are ASAP7 ICG cells behind ``fbc_clock_gate``, with
+their test enable tied to ``scan_en``. In the RTL ``scan_out`` is 0, and the
+chains exist only in the netlist.
