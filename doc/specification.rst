@@ -201,7 +201,10 @@ E0(s) is x(s) + 10. The value 2730 is 4/3 x 2048 rounded down. For a plane
 E lies between 1 and 37. A plane with C(s, p) = 0 has code 0, so it is
 always the cheapest to remove. The code 0xFFFF means that the stream has no
 plane left to remove, and is larger than any slope. Planes above T(s), and
-every plane of an all-zero stream, carry 0xFFFF.
+every plane of an all-zero stream, carry 0xFFFF. Plane 11, the upper half of
+each stream's last slope word, is always above T(s) and so always 0xFFFF.
+After plane 10 is removed the stream's current code is 0xFFFF, so whatever
+the allocator fetches for plane 12 is never used.
 
 Allocation
 ~~~~~~~~~~
@@ -223,7 +226,11 @@ rate with every plane kept, which counts coefficient bits only::
             k(s) = k(s) - 1
 
 The first loop is the greedy rate-distortion cut. The second, the uniform
-drop, bounds the time of a tile whose cut needs more than 112 removals. No
+drop, bounds the time of a tile whose cut needs more than 112 removals.
+Equal codes are common, because every plane with no ones has code 0, and the
+rule that the lowest stream wins decides the result. With ``STREAMS`` of 12
+or 13 the streams are large enough that 111 removals always reach the
+budget, so the uniform drop is never needed at those sizes. No
 stream with k(s) = 0 is ever chosen by the first loop, because its code is
 0xFFFF and the total is then already within budget.
 
@@ -241,7 +248,9 @@ k(s) in bits 3 to 0. Bytes from ``STREAMS`` to 15 are zero. The header is
 Beats 1 to 15 hold the payload. Coefficients are taken in stored order. A
 coefficient of a stream with k(s) > 0 emits magnitude bits T(s) down to
 T(s) - k(s) + 1, highest first, then its sign (1 for a negative
-coefficient). Coefficients of streams with k(s) = 0 emit nothing. Payload bit
+coefficient). Coefficients of streams with k(s) = 0 emit nothing. The sign bit is 1 for
+every negative coefficient, even one whose kept magnitude bits are all zero,
+and 0 for zero and positive ones. Payload bit
 *m* is bit m mod 128 of beat 1 + m / 128 (integer division), and the bits
 after the last coefficient are zero.
 
@@ -252,6 +261,7 @@ The decoder reads the header, rebuilds every coefficient from its kept bits
 and sign, and inverts the transform. A coefficient with *d* = T(s) - k(s) + 1
 removed planes and a nonzero kept magnitude *m* is rebuilt as
 (m x 2^d) + 2^(d-1) when d > 0, and as *m* when d = 0, with its sign. The
+rebuilt samples are clipped to 0 to 1023. The
 reference model's decoder reports the mean squared error and the peak error
 of each tile. The decoder is not part of the design.
 
