@@ -128,11 +128,11 @@ module fbc_lane #(
   // bank ports: the front while it writes a bank, the back otherwise
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      slope_ce[bank]   = (slope_wr_en && slope_wr_bank == bank) || (slope_rd_en && slope_rd_bank == bank);
-      slope_we[bank]   = slope_wr_en && slope_wr_bank == bank;
+      slope_ce[bank]   = (slope_wr_en && slope_wr_bank == 1'(bank)) || (slope_rd_en && slope_rd_bank == 1'(bank));
+      slope_we[bank]   = slope_wr_en && slope_wr_bank == 1'(bank);
       slope_addr[bank] = slope_we[bank] ? slope_wr_addr : slope_rd_addr;
-      coef_ce[bank]    = (coef_wr_en && coef_wr_bank == bank) || (coef_rd_en && coef_rd_bank == bank);
-      coef_we[bank]    = coef_wr_en && coef_wr_bank == bank;
+      coef_ce[bank]    = (coef_wr_en && coef_wr_bank == 1'(bank)) || (coef_rd_en && coef_rd_bank == 1'(bank));
+      coef_we[bank]    = coef_wr_en && coef_wr_bank == 1'(bank);
       coef_addr[bank]  = coef_we[bank] ? coef_wr_addr : coef_rd_addr;
     end
   end
