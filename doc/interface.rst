@@ -93,7 +93,11 @@ port                   dir   width  description
 =====================  ====  =====  =================================================
 
 A write to an unmapped address or to a read-only register changes nothing. A
-read of an unmapped address returns 0. Both give ``apb_pslverr``.
+read of an unmapped address returns 0. Both give ``apb_pslverr``. COMMIT reads
+0 without an error.
+
+TILES_DONE, FRAMES_DONE and BUS_ERRORS are kept in the ``clk`` domain, so a
+core reset clears them. The clearing raises no interrupt.
 
 Registers
 ---------
@@ -138,7 +142,8 @@ bit      field            description
 0        IDLE             dealer between tiles, no tile in a lane, no burst outstanding,
                           and no commit pending
 1        COMMIT_PENDING   a commit or a requested copy has not been acknowledged
-2        CORE_RESET       the ``clk`` domain is in reset
+2        CORE_RESET       the ``clk`` domain is in reset, or has left it and not yet
+                          received its configuration copy
 3        WAIT_FRAME       after a core reset, waiting for a beat with ``tuser[0]`` set
 =======  ===============  ===========================================================
 
@@ -174,6 +179,9 @@ Sensor
 ------
 
 A write of 1 to SENSOR_CTRL.START, with ENABLE set, starts a conversion on
-the selected channel. The conversion ends 8 ``pclk`` cycles later, when
-SENSOR_DATA takes the value with VALID set. VALID falls when the next
-conversion starts.
+the selected channel. START written together with ENABLE = 0 does nothing,
+and clearing ENABLE aborts a running conversion. The sensor converts in 8
+``pclk`` cycles, and its inputs and outputs are registered in the spine, so
+SENSOR_DATA takes the value with VALID set on the tenth ``pclk`` edge after
+the access phase of the START write. VALID falls when the next conversion
+starts.

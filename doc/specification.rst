@@ -431,7 +431,15 @@ and records it, with a flag that marks the frame's last tile, in a queue per
 lane as deep as the lane's tiles in flight (four).
 
 Dealing stops at the next tile boundary when CTRL.ENABLE is 0 in the copy,
-and after the APB reset reaches the ``clk`` domain.
+and after the APB reset reaches the ``clk`` domain. A stopped dealer holds
+``s_axis_tready`` low and discards nothing. A tile beyond FRAME_TILES still
+waits for the next lane's ``tile_ready``, because the discard is decided from
+its first beat.
+
+``tile_ready`` and ``burst_ready`` reach the dealer and the write master two
+registers late. This is safe without masking, because the dealer returns to a
+lane at least 192 cycles after its last beat there, and the master returns to
+a lane at least 48 cycles after its last pull there.
 
 Write master
 ~~~~~~~~~~~~

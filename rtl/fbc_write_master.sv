@@ -1,0 +1,168 @@
+module fbc_write_master (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [3:0]       queue_valid,
+  input  logic [3:0][43:0] queue_head,
+  output logic [3:0]       queue_pop,
+  input  logic [3:0]       burst_ready,
+  input  logic             dealer_between,
+
+  output logic [3:0]       pull,
+  output logic             issue,
+  input  logic             pull_room,
+
+  output logic             awvalid,
+  input  logic             awready,
+  output logic [3:0]       awid,
+  output logic [39:0]      awaddr,
+  output logic [3:0]       awcache,
+  output logic [2:0]       awprot,
+  output logic             aw_done,
+  input  logic             bvalid,
+  output logic             bready,
+  input  logic             bus_error_response,
+
+  output logic             tile_done,
+  output logic             frame_done,
+  output logic             bus_error,
+  output logic             idle
+);
+
+  logic [3:0]  burst_ready_q;
+  logic [1:0]  grant_lane_q;
+  logic [1:0]  pull_lane_q;
+  logic [4:0]  pulls_left_q;
+  logic [3:0]  outstanding_q;
+  logic [7:0]  last_tile_q;
+  logic [2:0]  last_write_q;
+  logic [2:0]  last_read_q;
+  logic [43:0] granted_entry;
+  logic        grant_condition;
+  logic        grant;
+  logic        b_fire;
+
+  // grant in the dealer's rotation
+  // burst_ready is two registers old here, which is safe because the master
+  // comes back to a lane only after three other bursts of 16 pulls each
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_ready_q <= '0;
+    end else begin
+      burst_ready_q <= burst_ready;
+    end
+  end
+
+  // the grant is registered to keep its wide fanout off the select logic,
+  // which is safe because every term of the condition stays true until a
+  // grant, and the grant itself clears the register for the next lane
+  assign grant_condition = queue_valid[grant_lane_q] & burst_ready_q[grant_lane_q] & !awvalid & (pulls_left_q == 5'd0) & (outstanding_q != 4'd8);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= 1'b0;
+    end else begin
+      grant <= grant_condition & !grant;
+    end
+  end
+
+  assign granted_entry = queue_head[grant_lane_q];
+  assign queue_pop     = grant ? 4'b0001 << grant_lane_q : 4'b0000;
+
+  // pulls
+  assign issue = (pulls_left_q != 5'd0) & pull_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_lane_q <= '0;
+      pull_lane_q  <= '0;
+      pulls_left_q <= '0;
+      pull         <= '0;
+    end else begin
+      if (grant) begin
+        grant_lane_q <= grant_lane_q + 2'd1;
+        pull_lane_q  <= grant_lane_q;
+        pulls_left_q <= 5'd16;
+      end else if (issue) begin
+        pulls_left_q <= pulls_left_q - 5'd1;
+      end
+      pull <= issue ? 4'b0001 << pull_lane_q : 4'b0000;
+    end
+  end
+
+  // write address
+  assign aw_done = awvalid & awready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awvalid <= 1'b0;
+      awid    <= '0;
+      awaddr  <= '0;
+      awcache <= '0;
+      awprot  <= '0;
+    end else if (grant) begin
+      awvalid <= 1'b1;
+      awid    <= granted_entry[42:39];
+      awaddr  <= {granted_entry[31:0], 8'h00};
+      awcache <= granted_entry[38:35];
+      awprot  <= granted_entry[34:32];
+    end else if (aw_done) begin
+      awvalid <= 1'b0;
+    end
+  end
+
+  // responses
+  assign b_fire = bvalid & bready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding_q <= '0;
+      bready        <= 1'b0;
+    end else begin
+      case ({aw_done, b_fire})
+        2'b10: begin
+          outstanding_q <= outstanding_q + 4'd1;
+          bready        <= 1'b1;
+        end
+        2'b01: begin
+          outstanding_q <= outstanding_q - 4'd1;
+          bready        <= outstanding_q != 4'd1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // last-tile flags of bursts in flight, in grant order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_write_q <= '0;
+      last_read_q  <= '0;
+    end else begin
+      last_write_q <= last_write_q + {2'd0, grant};
+      last_read_q  <= last_read_q + {2'd0, b_fire};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      last_tile_q[last_write_q] <= granted_entry[43];
+    end
+  end
+
+  // counter events and idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_done  <= 1'b0;
+      frame_done <= 1'b0;
+      bus_error  <= 1'b0;
+      idle       <= 1'b0;
+    end else begin
+      tile_done  <= b_fire;
+      frame_done <= b_fire & last_tile_q[last_read_q];
+      bus_error  <= b_fire & bus_error_response;
+      idle       <= dealer_between & (queue_valid == 4'b0000) & !awvalid & (pulls_left_q == 5'd0) & (outstanding_q == 4'd0);
+    end
+  end
+
+endmodule
