@@ -1,5 +1,5 @@
 module fbc_lane #(
-  parameter int STREAMS = 16
+  parameter int STREAMS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
