@@ -62,16 +62,16 @@
     "top": "fbc_tb",
     "files": [
       "tb/fbc_sensor_stimulus.sv",
-      "tb/fbc_apb_master.sv",
-      "tb/fbc_axi_memory.sv",
       "tb/fbc_stream_source.sv",
+      "tb/fbc_axi_memory.sv",
+      "tb/fbc_apb_master.sv",
       "tb/fbc_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=content",
@@ -81,7 +81,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=stop_idle"
+      "+test=stop_idle",
+      "+test=counters",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
@@ -96,8 +98,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "flow/top/fbc_encoder.sdc",
-      "flow/top/fbc_encoder_scan.sdc"
+      "flow/top/fbc_encoder.sdc"
     ]
   },
   "goal": {

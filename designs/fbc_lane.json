@@ -50,9 +50,9 @@
       "rtl/fbc_reset_sync.sv",
       "views/fbc_sensor_blackbox.v",
       "tb/fbc_sensor_stimulus.sv",
-      "tb/fbc_apb_master.sv",
-      "tb/fbc_axi_memory.sv",
       "tb/fbc_stream_source.sv",
+      "tb/fbc_axi_memory.sv",
+      "tb/fbc_apb_master.sv",
       "tb/fbc_tb.sv"
     ],
     "inc": [],
@@ -61,15 +61,7 @@
     ],
     "instance": "dut.u_lane_0",
     "plusargs": [
-      "+test=workload",
-      "+test=content",
-      "+test=backpressure",
-      "+test=errors",
-      "+test=frames",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=registers",
-      "+test=stop_idle"
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

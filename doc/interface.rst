@@ -87,7 +87,7 @@ port                   dir   width  description
 ``apb_paddr``          in    12     byte address; bits 1:0 are not read
 ``apb_pwdata``         in    32
 ``apb_prdata``         out   32     read data in the access phase, 0 otherwise
-``apb_pready``         out   1      1 while ``presetn`` is released; no wait states
+``apb_pready``         out   1      0 while the APB domain is in reset, 1 otherwise; no wait states
 ``apb_pslverr``        out   1      access phase of an unmapped address or a write to a read-only register
 ``apb_irq``            out   1      level, high while IRQ_STATUS and IRQ_ENABLE share a set bit
 =====================  ====  =====  =================================================
@@ -97,7 +97,15 @@ read of an unmapped address returns 0. Both give ``apb_pslverr``. COMMIT reads
 0 without an error.
 
 TILES_DONE, FRAMES_DONE and BUS_ERRORS are kept in the ``clk`` domain, so a
-core reset clears them. The clearing raises no interrupt.
+core reset clears them and an APB reset does not. The clearing raises no
+interrupt.
+
+``apb_pready`` is 0 while ``presetn`` is asserted and until its release has
+passed the APB reset synchronizer, so the first access after the release can
+wait up to four ``pclk`` cycles. After a core reset STATUS reads 0x9 (IDLE and
+WAIT_FRAME) while the block waits for a beat with ``tuser[0]`` set. With
+CTRL.ENABLE = 0 in the copy, ``s_axis_tready`` stays low and no beat is
+discarded.
 
 Registers
 ---------
@@ -118,8 +126,8 @@ offset   name             access  description
 0x020    BUS_ERRORS       RO      bits 15:0, B responses with ``bresp[1]`` set, wraps
 0x024    IRQ_STATUS       RW1C    bit 0 FRAME, bit 1 BUS_ERROR, bit 2 SENSOR_DONE, bit 3 SENSOR_ALARM
 0x028    IRQ_ENABLE       RW      the same bits, reset 0
-0x030    SENSOR_CTRL      RW      bit 0 ENABLE, bit 1 CHANNEL (0 temperature, 1 voltage); bit 4 START, write 1, reads 0
-0x034    SENSOR_DATA      RO      bits 9:0 the last conversion, bit 16 its CHANNEL, bit 31 VALID
+0x030    SENSOR_CTRL      RW      bit 0 ENABLE, bit 1 CHANNEL (0 temperature, 1 voltage), reset 0; bit 4 START, write 1, reads 0
+0x034    SENSOR_DATA      RO      bits 9:0 the last conversion, bit 16 its CHANNEL, bit 31 VALID, reset 0
 0x038    SENSOR_LIMIT     RW      bits 9:0, temperature alarm threshold, reset 0x3FF
 =======  ===============  ======  =================================================
 
