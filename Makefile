@@ -5,7 +5,7 @@ SIGNOFF      ?= signoff
 
 export TMPDIR := /tmp
 
-.PHONY: all vectors model-check bench ci signoff clean
+.PHONY: all vectors model-check bench ci ci-function ci-flow clean
 
 all: ci
 
@@ -23,7 +23,25 @@ bench:
 
 -include flow/common/*.mk
 -include flow/lane/lane.mk
+-include flow/lane/views.mk
 -include flow/top/top.mk
+
+# continuous integration: the function checks and the flow side by side
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	$(PYTHON) model/fbc_model.py check
+	$(SIGNOFF) run signoff/fbc_encoder.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/fbc_lane.toml --only lock,design,bench --out build/signoff/ci_lane
+
+ci-flow:
+	$(MAKE) lane-place
+	$(MAKE) lane-check
+	$(SIGNOFF) run signoff/fbc_lane.toml --early build/lane/results/asap7/fbc_lane/base/3_place.odb --out build/signoff/ci_lane_early
+	$(MAKE) lane-views
+	$(MAKE) top-synth
+	$(SIGNOFF) run signoff/fbc_encoder.toml --early build/top/results/asap7/fbc_encoder/base/1_2_yosys.v --out build/signoff/ci_top_early
 
 clean:
 	rm -rf build/*

@@ -542,3 +542,155 @@ stitched by location after placement, and no chain ends on a synchronizer's
 first stage. Clock gates are ASAP7 ICG cells behind ``fbc_clock_gate``, with
 their test enable tied to ``scan_en``. In the RTL ``scan_out`` is 0, and the
 chains exist only in the netlist.
+
+Floorplan
+---------
+
+The block is an L. The die is a rectangle whose upper-right third in width
+and height, the notch, belongs to the memory controller's write-queue
+partition: it has no rows and is blocked for placement and for routing on
+every layer. The lanes stand in the lower two thirds as two mirrored pairs,
+``u_lane_0`` (R0) below ``u_lane_1`` (MX) on the left and ``u_lane_2`` (MY)
+below ``u_lane_3`` (R180) on the right, so that every lane's pins face the
+vertical spine between the pairs. The lanes of a pair are separated by a
+plain channel of 5.4 um, below the 10 um limit.
+
+The die follows from the lane's abstract. With the lane at 142.56 x 88.02
+um, a spine of 48 um and a core margin of 1.08 um:
+
+=========================================================  ==================
+item                                                       size
+=========================================================  ==================
+width: two lanes, the spine and the margins                335.29 um
+height: 1.5 x (two lanes, the channel and the margins)     275.40 um
+notch (upper right)                                        111.76 x 91.80 um
+=========================================================  ==================
+
+The sensor ``u_sensor`` (24 x 18 um) sits in the middle of the spine, level
+with the channel, between the four lanes' inner corners, where the lanes
+have no pins. Its 6 um halo is a placement blockage, with routing blockages
+on M1 to M5 over the sensor and its halo and a hole in the core grid there.
+The spine logic fills the spine and the upper-left leg. The write master
+sits at the notch's inside corner.
+
+================================  ================================================
+edge                              pins
+================================  ================================================
+left edge of the upper-left leg   ``s_axis_*``
+notch's left and bottom edges     ``m_axi_*``
+bottom edge, under the spine      ``clk``, ``pclk``, ``rst_n``, ``presetn``,
+                                  ``apb_*``, ``scan_*``
+================================  ================================================
+
+Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The spine drives every lane input from a register placed beside the lane,
+and takes every lane output into a register beside the lane. Each port path
+is therefore shared between the two levels at the lane's edge. The lane's
+constraints leave the spine 390 ps of the 1,111 ps period on both sides,
+counted from the mean clock arrival at the lane's registers. The lane keeps
+the rest less the 30 ps of setup uncertainty, which is 691 ps or 62% of the
+period.
+
+The spine's share of an input path at SS is made up as follows:
+
+=====================================================================  ======
+item                                                                   delay
+=====================================================================  ======
+clock to output of the spine register (DFFHQNx2, LVT)                  56 ps
+one BUFx4 stage driving about 50 um of wire to the lane pin            60 ps
+5% late derate on both                                                 6 ps
+skew between the spine's port register and the lane's mean arrival     55 ps
+total                                                                  177 ps
+=====================================================================  ======
+
+An output path costs the spine about the same, with the setup time of its
+capture register (30 ps for SDFHx2) in place of the clock to output. The
+skew allowance is the 5% of the period that sign-off permits at port
+registers. The remaining 210 ps of the 390 ps cover longer spine wiring and
+its repeaters.
+
+The minimum delay is 0 on every port. The lane holds its input registers
+against data that changes at its own mean clock arrival, and the spine
+repairs hold at its capture registers.
+
+In scan shift the spine keeps the same 35% of the 10 ns period, 3.5 ns.
+
+===========  ======  ==============  ===============
+mode         period  input delay     output delay
+===========  ======  ==============  ===============
+func         1.111   0 to 0.39 ns    0 to 0.39 ns
+scan_shift   10.0    0 to 3.5 ns     0 to 3.5 ns
+===========  ======  ==============  ===============
+
+Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane outline is sized from synthesis for 54% utilization, counting
+standard cells after the scan replacement, the tap and end cells, and the
+SRAMs. With the RTL as of the current synthesis this gives:
+
+=========================================  ===========
+item                                       area
+=========================================  ===========
+standard cells, 6,428 scan flops included  4,672 um2
+tap and end cells (1,557)                  45 um2
+three fakeram7_128x64 (16.72 x 21.6 um)    1,084 um2
+two fakeram7_256x32 (8.36 x 42 um)         702 um2
+total                                      6,503 um2
+core at 54%                                12,043 um2
+=========================================  ===========
+
+The core height is fixed at 85.86 um (318 rows), so that two lanes with
+their margins and a 10 um channel stack in 186 um. The core width follows
+from the area and is rounded up to whole sites, 140.40 um (12,055 um2). A
+margin of 1.08 um (four rows) on every side carries the pins, which gives a
+die of 142.56 x 88.02 um. The placed lane is at 53.6%. The outline is
+recomputed whenever synthesis moves the utilization of the placed lane out
+of 50% to 58%.
+
+The tile SRAM and the two coefficient banks stand in a column on the west
+edge, mirrored (MY) so that their pins face east. The tile SRAM is in the
+south-west corner next to the intake. The two slope banks stand unmirrored
+(R0) at the north-east corner, flush with the north edge, with their pins
+facing west to the allocator. Bank 1 is flush with the east edge, and bank 0
+stands 10.8 um west of it to leave a channel for bank 1's pins. The rows
+stop 2 um to each side of a macro and 1 um above and below it.
+
+All lane pins are on M4 on the east edge, which faces the spine, on every
+third track (0.144 um):
+
+=========================================================  ================
+group                                                      span from south
+=========================================================  ================
+``tile_ready``, ``in_valid``, ``in_first``, ``in_data``    1.9 to 19.5 um
+``rst_n``, ``scan_en``, ``scan_in``                        20.2 to 20.7 um
+``clk``                                                    21.4 um
+``scan_out``                                               22.1 to 22.2 um
+``burst_pull``, ``burst_ready``, ``out_valid``,            23.0 to 41.8 um
+``out_last``, ``out_data``
+=========================================================  ================
+
+The north half of the east edge stays free, beside the slope banks and
+towards the sensor's keep-out at the top level.
+
+Lane power grid
+~~~~~~~~~~~~~~~
+
+The lane's grid has M1 and M2 followpin rails, M5 straps 0.12 um wide and
+M6 straps 0.288 um wide, both at a 5.4 um pitch for each net. The M6 straps
+are the lane's supply pins, and the top joins them from M7. Over the SRAMs,
+M5 straps at a 2.7 um pitch take up the macros' M4 supply bars. The lane's
+share of the static drop is 1%, 7 mV at the typical 0.7 V.
+
+After placement, with an activity of 0.2 on every net and the M6 pins as
+the sources, the analysis gives a worst drop of 0.92% on VDD and 0.87% on
+VSS, and 0.05% on average (an estimate: ideal clocks, typical SRAM views,
+27.8 mW). The worst spot is under the sixteen clock gates of the burst
+buffer, which each drive 128 flops before the clock tree exists. With
+10.8 um between the straps of one net the same spot reached 2.2%.

@@ -1,0 +1,53 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+LANE_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_CONFIG ?= $(LANE_ROOT)/flow/lane/config.mk
+LANE_WORK   ?= $(LANE_ROOT)/build/lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/fbc_lane/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and SLVT stays out until the swap by slack at the end.
+LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
+
+LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) NUM_CORES=4 \
+  DONT_USE_CELLS='$(LANE_DONT_USE)'
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# The digest of every input is kept beside the results. While it matches, the
+# results' dates are brought forward in stage order, so that the flow's own
+# rules take them as current after a fresh checkout.
+LANE_INPUTS := $(sort $(wildcard $(LANE_ROOT)/rtl/*.sv $(LANE_ROOT)/flow/lane/* $(LANE_ROOT)/flow/common/*))
+LANE_DIGEST := $(shell cat $(LANE_INPUTS) | md5sum | cut -c1-32)
+LANE_STAMP   = $(LANE_WORK)/inputs.md5
+
+.PHONY: lane-stamp
+lane-stamp:
+	@if [ "$$(cat $(LANE_STAMP) 2>/dev/null)" = "$(LANE_DIGEST)" ]; then \
+	  find $(LANE_WORK)/results -type f | sort | xargs -r touch; \
+	else \
+	  rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports $(LANE_WORK)/objects; \
+	  mkdir -p $(LANE_WORK); \
+	  echo $(LANE_DIGEST) > $(LANE_STAMP); \
+	fi
+
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-check clean-lane
+
+lane-synth: lane-stamp
+	$(LANE_ORFS) synth
+
+lane-floorplan: lane-synth
+	$(LANE_ORFS) floorplan
+
+lane-gpl: lane-floorplan
+	$(LANE_ORFS) 3_3_place_gp
+
+lane-place: lane-floorplan
+	$(LANE_ORFS) place
+
+lane-check: lane-place
+	cd $(LANE_ROOT) && LANE_ODB=$(LANE_RESULTS)/3_place.odb \
+	  openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+
+clean-lane:
+	rm -rf $(LANE_WORK)

@@ -1,0 +1,92 @@
+# core clock
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# apb clock
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 150 [get_clocks pclk]
+set_clock_uncertainty -hold 10 [get_clocks pclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the sensor's figures hold at every corner, so its three views are one typical view and take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_cells u_sensor]
+set_timing_derate -late 1.10 -cell_delay [get_cells u_sensor]
+
+# test controls
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # no scan shift in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  # the reset synchronizers are in the path in functional mode
+  set_case_analysis 0 [get_ports scan_mode]
+} else {
+  # the flow leaves the scan controls free so that shift paths get hold repair, and bounds them by one 10 ns shift period because they change only between shift and capture
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+  # static controls have no hold requirement against either clock
+  set_false_path -hold -from [get_ports {scan_en scan_mode}]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# pixel stream
+set stream_inputs [get_ports -filter "direction == input" s_axis_*]
+set_input_delay {*}$clk_outside -max 500 $stream_inputs
+set_input_delay {*}$clk_outside -min 0 $stream_inputs
+set_output_delay {*}$clk_outside -max 500 [get_ports s_axis_tready]
+set_output_delay {*}$clk_outside -min 0 [get_ports s_axis_tready]
+
+# burst output
+set axi_inputs [get_ports -filter "direction == input" m_axi_*]
+set axi_outputs [get_ports -filter "direction == output" m_axi_*]
+set_input_delay {*}$clk_outside -max 610 $axi_inputs
+set_input_delay {*}$clk_outside -min 0 $axi_inputs
+set_output_delay {*}$clk_outside -max 610 $axi_outputs
+set_output_delay {*}$clk_outside -min 0 $axi_outputs
+
+# configuration
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$pclk_outside -max 2000 $apb_inputs
+set_input_delay {*}$pclk_outside -min 0 $apb_inputs
+set_output_delay {*}$pclk_outside -max 2000 $apb_outputs
+set_output_delay {*}$pclk_outside -min 0 $apb_outputs
+
+# scan chains
+# chain ports are idle in functional mode and carry no timing to the core clock, so one clk period bounds them
+set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_in*]
+# idle chain inputs have no hold requirement
+set_false_path -hold -from [get_ports scan_in*]
+# idle chain outputs are read only in shift, so one clk period bounds them
+set_max_delay 1111 -ignore_clock_latency -to [get_ports scan_out*]
+# idle chain outputs have no hold requirement
+set_false_path -hold -to [get_ports scan_out*]
+
+# resets
+# rst_n is asserted asynchronously and released through its synchronizer, so one clk period bounds it
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+# an asynchronous reset has no hold requirement
+set_false_path -hold -from [get_ports rst_n]
+# presetn is asserted asynchronously and released through its synchronizer, so one pclk period bounds it
+set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
+# an asynchronous reset has no hold requirement
+set_false_path -hold -from [get_ports presetn]
+
+# clock domain crossings
+# every path from clk to pclk ends in a synchronizer or a Gray count, and one clk period keeps the bits of a count within one pclk sample
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# hold has no meaning between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# every path from pclk to clk ends in a synchronizer or the held configuration word, and one clk period keeps the word stable before its synchronized request arrives
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# hold has no meaning between asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,0 +1,51 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_CONFIG  ?= $(TOP_ROOT)/flow/top/config.mk
+TOP_WORK    ?= $(TOP_ROOT)/build/top
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/fbc_encoder/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and SLVT stays out until the swap by slack at the end.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# Redone when the content of an input changes, as for the lane; the lane's
+# abstract and timing views are inputs of the top.
+TOP_INPUTS := $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv $(TOP_ROOT)/flow/top/* $(TOP_ROOT)/flow/common/* \
+  $(TOP_ROOT)/views/* $(TOP_ROOT)/build/lane/results/asap7/fbc_lane/base/fbc_lane*))
+TOP_DIGEST := $(shell cat $(TOP_INPUTS) | md5sum | cut -c1-32)
+TOP_STAMP   = $(TOP_WORK)/inputs.md5
+
+.PHONY: top-stamp top-synth top-floorplan top-gpl top-place top-check clean-top
+
+top-stamp:
+	@if [ "$$(cat $(TOP_STAMP) 2>/dev/null)" = "$(TOP_DIGEST)" ]; then \
+	  find $(TOP_WORK)/results -type f | sort | xargs -r touch; \
+	else \
+	  rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects; \
+	  mkdir -p $(TOP_WORK); \
+	  echo $(TOP_DIGEST) > $(TOP_STAMP); \
+	fi
+
+top-synth: top-stamp
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-gpl: top-floorplan
+	$(TOP_ORFS) 3_3_place_gp
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-check: top-place
+	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/3_place.odb \
+	  openroad -exit -no_splash -threads 4 scripts/check_top_floorplan.tcl
+
+clean-top:
+	rm -rf $(TOP_WORK)
