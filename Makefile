@@ -27,11 +27,20 @@ bench:
 -include flow/top/top.mk
 
 # continuous integration: the function checks and the flow side by side
+# The flow runs the ORFS makefile, which is not safe under a job server, so
+# the two halves run as separate make processes.
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	@mkdir -p build
+	$(MAKE) ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) ci-flow; flow_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	cat build/ci-function.log; \
+	echo "ci: flow exit $$flow_status, function exit $$function_status"; \
+	test $$flow_status -eq 0 && test $$function_status -eq 0
 
 ci-function:
 	$(PYTHON) model/fbc_model.py check
+	$(MAKE) check-x
 	$(SIGNOFF) run signoff/fbc_encoder.toml --only lock,design,bench,mutants --out build/signoff/ci_top
 	$(SIGNOFF) run signoff/fbc_lane.toml --only lock,design,bench --out build/signoff/ci_lane
 

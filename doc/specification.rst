@@ -318,6 +318,18 @@ the 77 coefficient words in stored order and updates the plane counters. It
 starts only when a coefficient bank and a slope bank are free and the start
 slope set has been taken by the allocator, and it finishes within 96 cycles.
 
+The tile SRAM is read in 65 words, because word 42 holds the last Y samples
+and the first Cb samples and is read once for each. The words pass through a
+three-word queue into a window of 56 samples, from which a 4x4 block is
+taken when its four rows are present. Each block goes through four
+registers (samples, first level, next block, current block), and the last
+two are repacked into five-coefficient words. The first read to the last
+coefficient write takes 90 cycles.
+
+One set of counters serves Cb, then Cr, and ends holding the luma counts.
+The chroma streams' counts are copied out at each component boundary into
+registers sized to each stream's coefficient count.
+
 Slope write-out
 ~~~~~~~~~~~~~~~
 
@@ -326,7 +338,9 @@ them to the slope bank, word r = 0 first. Word 0 of each stream, which holds
 planes 0 and 1, is also loaded into the start slope set. The write-out also
 gives the top plane of every stream and the total with every plane kept. The
 luma streams need 42 writes after the transform ends, and the whole
-write-out ends within 48 cycles of it.
+write-out ends within 48 cycles of it. The write-out takes the Cb streams,
+then chroma LL2 and the Cr streams, then luma, and ends 41 cycles after the
+last coefficient write.
 
 Allocator
 ~~~~~~~~~
@@ -345,7 +359,14 @@ removal takes two cycles:
 
 The loop stops at 112 removals, and the uniform drop then takes two cycles a
 step. With six cycles of start and finish a tile takes at most
-224 + 22 + 6 = 252 of the 256 cycles. At the end the kept-plane counts and
+224 + 22 + 6 = 252 of the 256 cycles. The RTL needs at most 248 cycles by
+its structure.
+
+Each leaf of the minimum tree carries the slope bank address of its
+stream's plane after next, so the read in the second cycle is addressed
+from registers. The data returns in the following first cycle and is
+written into that stream's next register at the end of it, so a stream that
+wins twice in a row finds its next code already in place. At the end the kept-plane counts and
 top planes are copied to the packer, which works on that tile while the loop
 starts the next.
 
@@ -355,6 +376,10 @@ Packer and burst buffer
 The packer reads one coefficient word a cycle and appends the kept bits of
 its five coefficients to the burst buffer, a register file of 16 beats. It
 writes the header beat from its own copy of the kept counts and top planes.
+A four-stage pipeline reads the word, extracts each coefficient's kept bits
+and sign, puts the five fields side by side and appends them to the current
+beat. A tile takes 82 cycles. Beats after the last payload beat read as zero
+without being written.
 When the burst is complete the lane raises ``burst_ready`` and releases the
 coefficient bank. Each pulse of ``burst_pull`` returns the next beat on
 ``out_data`` with ``out_valid`` two cycles later. The burst buffer is free
@@ -694,3 +719,29 @@ VSS, and 0.05% on average (an estimate: ideal clocks, typical SRAM views,
 27.8 mW). The worst spot is under the sixteen clock gates of the burst
 buffer, which each drive 128 flops before the clock tree exists. With
 10.8 um between the straps of one net the same spot reached 2.2%.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The top grid has M1 and M2 rails under the spine's cells, M5 and M6 straps
+at 10.8 um, M7 straps at 21.6 um and M8 and M9 straps 1.6 um wide at
+43.2 um. The lanes are joined from the M7 straps onto their M6 supply pins.
+No core strap runs over the sensor or its halo. The sensor has its own grid
+on M7 to M9 for ``VDD_SENSOR`` and ``VSS``, with its own pin on M9, and its
+ground joins the core grid at a single point. ``VDD_SENSOR`` is never joined
+to ``VDD``.
+
+The static drop of 3% on each rail is shared as 1% inside a lane and 2% at
+the top, because the two add. The supplies are fed at source points under
+each bump's pad.
+
+Clock tree
+~~~~~~~~~~
+
+The top tree enters at the bottom edge and runs up the spine. It balances
+the lanes' internal insertion delay, as their timing views give it, against
+the spine registers that talk to them. SRAM clock pins hang on the register
+tree rather than on a separate macro tree, so that an SRAM is not clocked
+ahead of the registers that feed it. The port budgets count from the mean
+clock arrival at the registers, so the constraints are read again after the
+tree is built and before timing repair.

@@ -17,7 +17,8 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_HOME=$(FLOW_HOME) 
 # The digest of every input is kept beside the results. While it matches, the
 # results' dates are brought forward in stage order, so that the flow's own
 # rules take them as current after a fresh checkout.
-LANE_INPUTS := $(sort $(wildcard $(LANE_ROOT)/rtl/*.sv $(LANE_ROOT)/flow/lane/* $(LANE_ROOT)/flow/common/*))
+LANE_INPUTS := $(sort $(wildcard $(LANE_ROOT)/rtl/*.sv $(LANE_ROOT)/flow/lane/config.mk \
+  $(LANE_ROOT)/flow/lane/*.tcl $(LANE_ROOT)/flow/lane/*.sdc $(LANE_ROOT)/flow/common/*.tcl))
 LANE_DIGEST := $(shell cat $(LANE_INPUTS) | md5sum | cut -c1-32)
 LANE_STAMP   = $(LANE_WORK)/inputs.md5
 

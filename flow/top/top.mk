@@ -15,7 +15,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Redone when the content of an input changes, as for the lane; the lane's
 # abstract and timing views are inputs of the top.
-TOP_INPUTS := $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv $(TOP_ROOT)/flow/top/* $(TOP_ROOT)/flow/common/* \
+TOP_INPUTS := $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv $(TOP_ROOT)/flow/top/config.mk $(TOP_ROOT)/flow/top/*.tcl \
+  $(TOP_ROOT)/flow/top/*.sdc $(TOP_ROOT)/flow/common/*.tcl \
   $(TOP_ROOT)/views/* $(TOP_ROOT)/build/lane/results/asap7/fbc_lane/base/fbc_lane*))
 TOP_DIGEST := $(shell cat $(TOP_INPUTS) | md5sum | cut -c1-32)
 TOP_STAMP   = $(TOP_WORK)/inputs.md5

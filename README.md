@@ -1,0 +1,103 @@
+# Richford-FBC
+
+Richford-FBC is the frame buffer compression encoder of an SoC memory
+subsystem, in ASAP7 at 900 MHz. It takes 16x16 tiles of 10-bit YCbCr 4:2:0
+on a 128-bit AXI4-Stream, compresses every tile to exactly 256 bytes with a
+two-level integer Haar transform and a rate-distortion cut of bit planes,
+and writes each tile as one 16-beat AXI4 burst. Four hardened encoder lanes
+(`fbc_lane`) stand around a spine (`fbc_encoder`) that deals tiles, returns
+bursts, and holds the APB registers and the thermal and voltage sensor. The
+block has 21 macros: five SRAMs in each lane and the sensor.
+
+![fbc_encoder after placement](doc/images/fbc_encoder_placed.png)
+
+The picture shows the L-shaped top after placement (run 003): the four
+lanes as mirrored pairs, the spine between them with the sensor and its
+keep-out in the middle, and the notch at the upper right that belongs to
+the memory controller.
+
+## Status
+
+The design exists at full size: specification, reference model, RTL of
+every unit, the self-checking testbench, constraints for both modes at both
+levels, and both levels through placement. It is not signed off. Clock
+trees, routing, GDS and the full sign-off runs are the next milestone.
+
+The figures below come from commit `bd04f06` (RTL with `STREAMS` = 12).
+
+| target | specification | measured | source |
+|---|---|---|---|
+| tile interval (throughput) | at most 64 `clk` cycles | 64.00 | testbench `+test=workload`, signoff bench |
+| core clock at SS, lane | 1.111 ns, 5% OCV, 30 ps uncertainty | +108.4 ps WNS at placement, ideal clocks | run 002 |
+| core clock at SS, top | as above | -36.5 ps WNS at placement on one reset-bounded path | run 003 |
+| hold at FF | 10 ps uncertainty | lane -7.0 ps before hold repair | run 002 |
+| APB clock | 200 MHz, 150 ps uncertainty | met at placement | run 003 |
+| port budgets | pixel 500 ps, AXI 610 ps, APB 2.0 ns | in the SDC; signoff early checks pass | `signoff --early`, both levels |
+| lane utilization | 54% | 53.6% | run 002 |
+| channels between lanes | at most 10 um | 5.4 um | run 003, floorplan check |
+| SLVT share | at most 28% of cells | 0% so far (SLVT is not yet used) | run 002 |
+| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.92% estimated at placement; top not run | run 002 |
+| SRAM power | 4 mW per 128x64, 3 mW per 256x32 | not measured yet | |
+| lane cells | about 24,000 | 29,859 after synthesis | run 001 |
+| top cells | about 12,500 | 11,623 after synthesis | run 003 |
+| RTL coverage | 90% lines and branches | 98.5% lines, 97.6% branches | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants |
+
+## Closed and open
+
+Closed: the specification with the review table, the bit-exact reference
+model and its vectors, the RTL of the lane and the spine, the testbench
+(eleven runs, all passing), constraints for `func` and `scan_shift` at both
+levels, and both flows through placement on designed floorplans.
+
+Open:
+- clock trees, routing, GDS, scan stitching, the SLVT swap and the full
+  sign-off runs of both levels, flat timing and IR drop;
+- the locked planned sizes (lane 48,000 cells, top 25,000) are twice the
+  requirements' estimates, which `signoff/pending` records;
+- the lane is 24% above its cell estimate at the smallest legal `STREAMS`;
+- at `STREAMS` = 12 the allocator's 112-removal bound and uniform drop are
+  never reached, so their logic is never exercised and one mutant there
+  survives for want of any input that reaches it;
+- three further surviving mutants need better tests.
+
+## Use
+
+The test command is `make ci` (CI runs it through `.ci/run`). It runs the
+model's self-checks, the four-state simulation, the testbench with mutants
+on the top and the
+testbench of the lane where it stands, the lane flow through placement with
+its floorplan check, both levels' `signoff --early`, the lane's views and
+the top's synthesis.
+
+| command | result |
+|---|---|
+| `make vectors` | testbench vectors from the reference model |
+| `make model-check` | the model's self-checks |
+| `make bench` | the testbench under sign-off, both levels |
+| `make lane-place`, `make lane-check` | the lane through placement, and its floorplan and scan check |
+| `make lane-views` | the lane's abstract and timing views, one corner per session |
+| `make top-place`, `make top-check` | the top through placement, and its floorplan check |
+| `make check-x` | four-state simulation in Icarus: no control output unknown after reset |
+| `make check-slvt` | SLVT share of cells over four lanes and the top |
+| `make check-sram-power`, `make check-ir` | SRAM power and the IR drop summed across levels, from full sign-off runs |
+
+The tools are the installed ones: OpenROAD-flow-scripts with the ASAP7
+platform, Yosys with its SystemVerilog frontend, Verilator, Icarus Verilog,
+Python 3, and the machine's `signoff` command, which is the project's
+sign-off. Results go to `build/`.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking testbench |
+| `model/` | the reference model and the vector generator |
+| `tests/cases/` | generated vectors |
+| `models/`, `views/` | simulation models of macros, and the sensor's LEF and Liberty |
+| `flow/` | ORFS configurations, hooks and constraints of both levels |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `scripts/` | the project's own checks and pictures |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
