@@ -47,6 +47,7 @@ ci-function:
 ci-flow:
 	$(MAKE) lane-place
 	$(MAKE) lane-check
+	CHECK_ODB=build/lane/results/asap7/fbc_lane/base/3_place.odb openroad -exit -no_splash scripts/check_supply.tcl
 	$(SIGNOFF) run signoff/fbc_lane.toml --early build/lane/results/asap7/fbc_lane/base/3_place.odb --out build/signoff/ci_lane_early
 	$(MAKE) lane-views
 	$(MAKE) top-synth

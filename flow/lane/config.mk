@@ -54,6 +54,7 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

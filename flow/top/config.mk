@@ -77,6 +77,7 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 
 # routing
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,2 @@
+# buffers that placement repair added come without supply connections
+global_connect
