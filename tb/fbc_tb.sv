@@ -1003,9 +1003,11 @@ module fbc_tb;
     setup_t setup;
     int     reset_tile[3] = '{7, 3, 10};
     int     reset_beat[3] = '{13, 28, 1};
+    int     busy_offset[2] = '{100, 300};
     int     checked;
     int     started;
     int     dropped;
+    int     slow;
 
     setup = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h6, base: 32'h5000_0000, tiles: 16'd64};
     apply_setup(setup);
@@ -1037,6 +1039,34 @@ module fbc_tb;
       if (round == 0) begin
         wait_cycles(120);
         expect_register(STATUS_ADDRESS, (32'h1 << STATUS_IDLE) | (32'h1 << STATUS_WAIT_FRAME), "STATUS while waiting for a frame");
+      end
+    end
+
+    // Resets of two cycles land while an allocator is inside a slow tile. Four rounds in a row
+    // reach every lane, 100 cycles after its tile is dealt (the previous tile) and 300 after (that tile).
+    slow = slowest_tile();
+    for (int round = 0; round < 8; round++) begin
+      started = tiles_started;
+      for (int i = 0; i < 8; i++) begin
+        push_tile(slow, i == 0);
+      end
+      wait_started(started + 4 + round % 4, 3000, "core reset, slow tiles");
+      wait_cycles(busy_offset[round / 4]);
+      assert_core_reset(1'b1);
+      dropped += u_source.beats_waiting();
+      wait_cycles(2);
+      release_core_reset();
+
+      // one tile of the next frame in every lane
+      started = tiles_started;
+      checked = bursts_checked;
+      for (int i = 0; i < 4; i++) begin
+        push_tile(pick(NATURAL, round + i), i == 0);
+      end
+      wait_drained(1'b1, 5000, "core reset, after a short reset");
+      if (tiles_started != started + 4 || bursts_checked != checked + 4) begin
+        fail($sformatf("core reset: %0d tiles and %0d bursts after short reset %0d, expected 4 and 4",
+                       tiles_started - started, bursts_checked - checked, round));
       end
     end
 

@@ -59,7 +59,15 @@ Open:
 - at `STREAMS` = 12 the allocator's 112-removal bound and uniform drop are
   never reached, so their logic is never exercised and one mutant there
   survives for want of any input that reaches it;
-- three further surviving mutants need better tests.
+- three further mutants survive. By reading the RTL and by probes in every
+  run, none of them changes a port: a slope bank is always free by the time
+  the front checks it (`u_front.slope_free`), the allocator's `filling` flop
+  feeds only registers that are reloaded at the next tile's start, and a
+  one-cycle later load of the chroma counts is absorbed by the wait for luma.
+  The sign-off proofs did not settle them within their minute, and no formal
+  proof was made. The `core_reset` run was extended with resets in the
+  middle of every lane's allocation, which catches a lost reset of the whole
+  allocator.
 
 ## Use
 
