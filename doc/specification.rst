@@ -380,6 +380,7 @@ A four-stage pipeline reads the word, extracts each coefficient's kept bits
 and sign, puts the five fields side by side and appends them to the current
 beat. A tile takes 82 cycles. Beats after the last payload beat read as zero
 without being written.
+
 When the burst is complete the lane raises ``burst_ready`` and releases the
 coefficient bank. Each pulse of ``burst_pull`` returns the next beat on
 ``out_data`` with ``out_valid`` two cycles later. The burst buffer is free
@@ -477,7 +478,7 @@ return path up the spine and round the corner into a skid buffer at the port,
 which absorbs ``m_axi_wready`` falling mid-burst. The master pulls beats from
 the lane only while the skid buffer has room for every beat in flight. AW is
 issued when a lane is granted, and W follows AW order. Up to eight bursts may
-be outstanding. A B response with ``bresp[1]`` set counts a bus error; the
+be outstanding. A B response with ``bresp[1]`` set counts a bus error, and the
 burst is not repeated.
 
 Configuration and status crossings
