@@ -278,36 +278,57 @@ if {[llength $plain]} {
 }
 
 # Chains, once stitched: scan_in[n] reaches scan_out[n] through SI and QN.
+# Repair can put buffers and inverters between stages, and a stage's QN also
+# drives functional logic, so each step searches the repeaters behind a net
+# for exactly one SI pin or the chain's own scan_out.
+proc next_stage {net chain} {
+  set stages {}
+  set reached 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0} {
+      set reached 1
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {$pin eq "SI"} {
+        lappend stages [$iterm getInst]
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $cell]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $stages $reached]
+}
+
 if {$chains} {
   set visited 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
-    set ended 0
-    while {!$ended} {
-      set next ""
-      set repeater ""
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set cell [[[$iterm getInst] getMaster] getName]
-        if {$pin eq "SI"} {
-          set next [$iterm getInst]
-        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $cell]} {
-          set repeater [$iterm getInst]
-        }
-      }
-      if {$next ne ""} {
+    set reaches 0
+    set broken ""
+    while {$net ne "NULL"} {
+      lassign [next_stage $net $chain] stages reached
+      if {[llength $stages] == 1 && !$reached} {
         incr length
-        set net [[$next findITerm QN] getNet]
-      } elseif {$repeater ne ""} {
-        set net [[$repeater findITerm Y] getNet]
+        set net [[[lindex $stages 0] findITerm QN] getNet]
+        if {$length > [llength $scan_flops]} {
+          set broken "loops"
+          break
+        }
+      } elseif {![llength $stages] && $reached} {
+        set reaches 1
+        break
       } else {
-        set ended 1
+        set broken "forks or ends after $length flops at [$net getName]"
+        break
       }
     }
-    set reaches [expr {[lsearch [lmap b [$net getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0}]
     if {!$reaches || !$length} {
-      fail "chain $chain does not reach scan_out\[$chain\] ($length flops)"
+      fail "chain $chain does not reach scan_out\[$chain\] ($length flops, $broken)"
     } else {
       pass "chain $chain holds $length flops"
     }

@@ -55,8 +55,11 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

@@ -32,7 +32,7 @@ lane-stamp:
 	  echo $(LANE_DIGEST) > $(LANE_STAMP); \
 	fi
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-check clean-lane
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-check lane-final clean-lane
 
 lane-synth: lane-stamp
 	$(LANE_ORFS) synth
@@ -46,8 +46,11 @@ lane-gpl: lane-floorplan
 lane-place: lane-floorplan
 	$(LANE_ORFS) place
 
+lane-final: lane-place
+	$(LANE_ORFS) finish
+
 lane-check: lane-place
-	cd $(LANE_ROOT) && LANE_ODB=$(LANE_RESULTS)/3_place.odb \
+	cd $(LANE_ROOT) && LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_CHAINS=2 \
 	  openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
 
 clean-lane:
