@@ -20,20 +20,24 @@ the memory controller.
 
 The design exists at full size: specification, reference model, RTL of
 every unit, the self-checking testbench, constraints for both modes at both
-levels, and both levels through placement. It is not signed off. Clock
-trees, routing, GDS and the full sign-off runs are the next milestone.
+levels, both levels through placement, and the lane through its clock tree
+and global route with stitched scan chains. It is not signed off. Routing to
+GDS, the top's clock tree and the full sign-off runs are the next milestone.
 
-The figures below come from commit `bd04f06` (RTL with `STREAMS` = 12).
+The figures below come from the RTL of commit `30bfb30` (`STREAMS` = 12);
+runs 002 and 003 used the flow of commit `bd04f06` and run 004 that of
+commit `87165c4`.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | tile interval (throughput) | at most 64 `clk` cycles | 64.00 | testbench `+test=workload`, signoff bench |
-| core clock at SS, lane | 1.111 ns, 5% OCV, 30 ps uncertainty | +108.4 ps WNS at placement, ideal clocks | run 002 |
+| core clock at SS, lane | 1.111 ns, 5% OCV, 30 ps uncertainty | +108.4 ps WNS at placement, ideal clocks; +2.7 ps at global route after the tree | runs 002, 004 |
 | core clock at SS, top | as above | -36.5 ps WNS at placement on one reset-bounded path | run 003 |
-| hold at FF | 10 ps uncertainty | lane -7.0 ps before hold repair | run 002 |
+| hold at FF | 10 ps uncertainty | lane +19.4 ps at global route, with 10,265 hold buffers | run 004 |
+| routing overflow | none | lane 0 at global route | run 004 |
 | APB clock | 200 MHz, 150 ps uncertainty | met at placement | run 003 |
 | port budgets | pixel 500 ps, AXI 610 ps, APB 2.0 ns | in the SDC; signoff early checks pass | `signoff --early`, both levels |
-| lane utilization | 54% | 53.6% | run 002 |
+| lane utilization | 54% | 53.6% at placement, 61.9% after hold repair | runs 002, 004 |
 | channels between lanes | at most 10 um | 5.4 um | run 003, floorplan check |
 | SLVT share | at most 28% of cells | 0% so far (SLVT is not yet used) | run 002 |
 | static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.92% estimated at placement; top not run | run 002 |
@@ -51,8 +55,11 @@ model and its vectors, the RTL of the lane and the spine, the testbench
 levels, and both flows through placement on designed floorplans.
 
 Open:
-- clock trees, routing, GDS, scan stitching, the SLVT swap and the full
-  sign-off runs of both levels, flat timing and IR drop;
+- detailed routing and GDS of the lane, the top's clock tree and routing,
+  the top's scan chains, and the full sign-off runs of both levels, flat
+  timing and IR drop;
+- the lane's clock tree leaves 210 ps of skew between gated and free
+  registers, so the scan shift paths take 10,265 hold buffers (run 004);
 - the locked planned sizes (lane 48,000 cells, top 25,000) are twice the
   requirements' estimates, which `signoff/pending` records;
 - the lane is 24% above its cell estimate at the smallest legal `STREAMS`;
