@@ -41,12 +41,13 @@ ci:
 ci-function:
 	$(PYTHON) model/fbc_model.py check
 	$(MAKE) check-x
-	$(SIGNOFF) run signoff/fbc_encoder.toml --only lock,design,bench,mutants --out build/signoff/ci_top
-	$(SIGNOFF) run signoff/fbc_lane.toml --only lock,design,bench --out build/signoff/ci_lane
+	$(SIGNOFF) run signoff/fbc_encoder.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/fbc_lane.toml --only lock,design,bench,coverage --out build/signoff/ci_lane
 
 ci-flow:
 	$(MAKE) lane-place
 	$(MAKE) lane-check
+	$(MAKE) checks-negative
 	CHECK_ODB=build/lane/results/asap7/fbc_lane/base/3_place.odb openroad -exit -no_splash scripts/check_supply.tcl
 	$(SIGNOFF) run signoff/fbc_lane.toml --early build/lane/results/asap7/fbc_lane/base/3_place.odb --out build/signoff/ci_lane_early
 	$(MAKE) lane-views

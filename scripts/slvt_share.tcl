@@ -42,9 +42,19 @@ proc share {slvt cells} {
 lassign [count_cells $lane_file] lane_name lane_cells lane_slvt
 lassign [count_cells $top_file] top_name top_cells top_slvt top_blocks
 
-# levels
-puts [format "%-8s %-12s %6d of %6d cells SLVT, %5.2f%%  %s" lane $lane_name $lane_slvt $lane_cells [share $lane_slvt $lane_cells] $lane_file]
-puts [format "%-8s %-12s %6d of %6d cells SLVT, %5.2f%%  %s" top $top_name $top_slvt $top_cells [share $top_slvt $top_cells] $top_file]
+# Each level is held to the limit as well as the whole, since a top well over
+# it hides behind four lanes that are under it.
+set failures 0
+foreach {level name slvt cells file} [list lane $lane_name $lane_slvt $lane_cells $lane_file top $top_name $top_slvt $top_cells $top_file] {
+  set pct [share $slvt $cells]
+  set text [format "%-8s %-12s %6d of %6d cells SLVT, %5.2f%% (limit %.0f%%)  %s" $level $name $slvt $cells $pct $limit_pct $file]
+  if {$pct > $limit_pct} {
+    puts "FAIL $text"
+    incr failures
+  } else {
+    puts "ok   $text"
+  }
+}
 
 # whole design
 set lanes [expr {[dict exists $top_blocks $lane_name] ? [dict get $top_blocks $lane_name] : 0}]
@@ -58,6 +68,10 @@ set total_pct [share $total_slvt $total_cells]
 set text [format "%-8s %-12s %6d of %6d cells SLVT, %5.2f%% (limit %.0f%%)" whole "${lanes} lanes+top" $total_slvt $total_cells $total_pct $limit_pct]
 if {$total_pct > $limit_pct} {
   puts "FAIL $text"
+  incr failures
+} else {
+  puts "ok   $text"
+}
+if {$failures} {
   exit 1
 }
-puts "ok   $text"

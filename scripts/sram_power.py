@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import sys
 
 # macro: (limit in mW, instances in a lane)
@@ -41,6 +42,9 @@ for number, row in enumerate(rows[1:], start=2):
     try:
         milliwatts = 1e3 * float(row[5])
     except ValueError:
+        milliwatts = math.nan
+    # a nan would compare false against the limit and pass
+    if not math.isfinite(milliwatts):
         fail(f"{table} line {number}: power {row[5]!r} is not a number")
 
     limit = LIMITS[cell][0]

@@ -6,7 +6,7 @@ SRAM_POWER_TABLE ?= build/signoff/fbc_lane/power/instances.tsv
 LANE_REPORT      ?= build/signoff/fbc_lane/report.json
 TOP_REPORT       ?= build/signoff/fbc_encoder/report.json
 
-.PHONY: checks check-x check-slvt check-sram-power check-ir
+.PHONY: checks check-x check-slvt check-sram-power check-ir checks-negative
 
 checks: check-x check-slvt check-sram-power check-ir
 
@@ -21,3 +21,8 @@ check-sram-power:
 
 check-ir:
 	cd $(CHECKS_ROOT) && $(PYTHON) scripts/ir_sum.py --lane $(LANE_REPORT) --top $(TOP_REPORT)
+
+# Every check above and the floorplan, scan and supply checks must fail on an
+# input broken on purpose. It reads the placed lane, so it runs after lane-place.
+checks-negative:
+	cd $(CHECKS_ROOT) && scripts/check_negatives.sh

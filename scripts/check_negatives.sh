@@ -1,0 +1,172 @@
+#!/usr/bin/env bash
+# usage: scripts/check_negatives.sh
+# LANE_ODB names the placed lane to break, default the flow's. TOP_ODB names a
+# placed top to break in place of the synthetic one.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+work=build/negatives/cases
+lane_odb=${LANE_ODB:-build/lane/results/asap7/fbc_lane/base/3_place.odb}
+rm -rf "$work"
+mkdir -p "$work"
+failures=0
+start=$SECONDS
+
+for tool in openroad python3 iverilog vvp timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL $tool not found"
+    echo "check_negatives: fail"
+    exit 1
+  fi
+done
+
+miss() {
+  printf 'FAIL %-20s %s\n' "$1" "$2"
+  failures=$((failures + 1))
+}
+
+# passes NAME COMMAND...
+passes() {
+  local name=$1 status=0
+  shift
+  "$@" > "$work/$name.log" 2>&1 || status=$?
+  if [ "$status" -eq 0 ]; then
+    printf 'ok   %-20s passes on the good input\n' "$name"
+  else
+    miss "$name" "exit $status on the good input, see $work/$name.log"
+  fi
+}
+
+# fails NAME GOOD PATTERN COMMAND...
+# The checks exit with 1 on a failure. A time-out (124) or a crash is no
+# failure of the check, even after the expected line, and neither is a line
+# that the good input's run already shows.
+fails() {
+  local name=$1 good=$work/$2.log pattern=$3 status=0 line
+  shift 3
+  "$@" > "$work/$name.log" 2>&1 || status=$?
+  line=$(grep -m 1 -E -- "$pattern" "$work/$name.log")
+  if grep -q -E -- "$pattern" "$good"; then
+    miss "$name" "the good input shows /$pattern/ already, see $good"
+  elif [ "$status" -eq 1 ] && [ -n "$line" ]; then
+    printf 'ok   %-20s fails: %s\n' "$name" "$line"
+  else
+    miss "$name" "exit $status, no line matching /$pattern/, see $work/$name.log"
+  fi
+}
+
+# bad_odb NAME BREAK BASE
+bad_odb() {
+  if BASE_ODB=$3 OUT_ODB=$work/$1.odb BREAK=$2 timeout 300 openroad -exit -no_splash \
+      scripts/negatives/break_odb.tcl > "$work/$1.build.log" 2>&1 && [ -f "$work/$1.odb" ]; then
+    return 0
+  fi
+  miss "$1" "the bad input was not built, see $work/$1.build.log"
+  return 1
+}
+
+# the checks as CI runs them
+lane_check() {
+  LANE_ODB=$1 LANE_CHAINS=2 timeout 300 openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+}
+top_check() {
+  TOP_ODB=$1 timeout 300 openroad -exit -no_splash -threads 4 scripts/check_top_floorplan.tcl
+}
+supply_check() {
+  CHECK_ODB=$1 timeout 300 openroad -exit -no_splash scripts/check_supply.tcl
+}
+slvt_check() {
+  LANE_ODB=$1 TOP_ODB=$2 timeout 300 openroad -exit -no_splash -threads 4 scripts/slvt_share.tcl
+}
+sram_check() {
+  timeout 300 python3 scripts/sram_power.py "$1"
+}
+ir_check() {
+  timeout 300 python3 scripts/ir_sum.py --lane "$1" --top "$2"
+}
+x_check() {
+  timeout 600 "$1/scripts/xcheck.sh"
+}
+
+# lane floorplan and scan
+echo "lane: $lane_odb"
+passes lane_floorplan lane_check "$lane_odb"
+bad_odb lane_utilization utilization "$lane_odb" &&
+  fails lane_utilization lane_floorplan '^FAIL utilization [0-9.]+%' lane_check "$work/lane_utilization.odb"
+bad_odb lane_macro_halo macro_halo "$lane_odb" &&
+  fails lane_macro_halo lane_floorplan '^FAIL [0-9]+ cells inside macro halos' lane_check "$work/lane_macro_halo.odb"
+bad_odb lane_scan_chain scan_chain "$lane_odb" &&
+  fails lane_scan_chain lane_floorplan '^FAIL chain [0-9]+ does not reach scan_out' lane_check "$work/lane_scan_chain.odb"
+
+# supply connections
+passes lane_supply supply_check "$lane_odb"
+bad_odb lane_supply_open supply "$lane_odb" &&
+  fails lane_supply_open lane_supply '^FAIL 1 of [0-9]+ supply pins not on a supply net' supply_check "$work/lane_supply_open.odb"
+
+# top floorplan
+# CI places no top, so a synthetic one stands in unless TOP_ODB names a real one.
+if [ -n "${TOP_ODB:-}" ]; then
+  top_odb=$TOP_ODB
+else
+  top_odb=$work/top_synthetic.odb
+  OUT_ODB=$top_odb timeout 300 openroad -exit -no_splash scripts/negatives/top_synthetic.tcl > "$work/top_synthetic.build.log" 2>&1 ||
+    miss top_synthetic "the synthetic top was not built, see $work/top_synthetic.build.log"
+fi
+echo "top: $top_odb"
+passes top_floorplan top_check "$top_odb"
+bad_odb top_channel channel "$top_odb" &&
+  fails top_channel top_floorplan '^FAIL channel of 12(\.0+)? um between stacked lanes' top_check "$work/top_channel.odb"
+bad_odb top_sensor_halo sensor_halo "$top_odb" &&
+  fails top_sensor_halo top_floorplan '^FAIL 1 instances within the sensor halo' top_check "$work/top_sensor_halo.odb"
+
+# SLVT share, whole and by level
+passes slvt slvt_check "$lane_odb" "$top_odb"
+bad_odb slvt_lane slvt "$lane_odb" &&
+  fails slvt_lane slvt '^FAIL whole ' slvt_check "$work/slvt_lane.odb" "$top_odb"
+bad_odb slvt_top slvt "$top_odb" &&
+  fails slvt_top slvt '^FAIL top ' slvt_check "$lane_odb" "$work/slvt_top.odb"
+
+# SRAM power and IR drop
+# No full sign-off run exists in CI, so their outputs are stand-ins.
+tables=$work/tables
+python3 scripts/negatives/signoff_outputs.py "$tables" > "$work/tables.build.log" 2>&1 ||
+  miss tables "the stand-in tables were not built, see $work/tables.build.log"
+passes sram_power sram_check "$tables/sram_power_good.tsv"
+fails sram_power_over sram_power '^FAIL g_coef_bank\[0\]\S* +fakeram7_128x64 +4\.350 mW' sram_check "$tables/sram_power_over.tsv"
+fails sram_power_nan sram_power "^FAIL .*power 'nan' is not a number" sram_check "$tables/sram_power_nan.tsv"
+passes ir_sum ir_check "$tables/ir_lane_good.json" "$tables/ir_top_good.json"
+fails ir_lane_over ir_sum '^FAIL VDD +lane 1\.250%' ir_check "$tables/ir_lane_over.json" "$tables/ir_top_good.json"
+fails ir_no_sensor ir_sum '^FAIL VDD_SENSOR +no figure at the top' ir_check "$tables/ir_lane_good.json" "$tables/ir_top_no_sensor.json"
+
+# four-state simulation
+# xcheck.sh works under the tree that holds it, so each run gets a tree of
+# links to the checkout with its own copy of rtl/, and build/checks is left alone.
+xcheck_tree() {
+  mkdir -p "$1/scripts"
+  ln -s "$PWD/scripts/xcheck.sh" "$1/scripts/xcheck.sh"
+  for item in design.json tb models tests views; do
+    ln -s "$PWD/$item" "$1/$item"
+  done
+  cp -r rtl "$1/rtl"
+}
+xcheck_tree "$work/xcheck_good"
+passes xcheck x_check "$work/xcheck_good"
+
+# The interrupt status loses its reset, so apb_irq is unknown once the
+# interrupts are enabled.
+xcheck_tree "$work/xcheck_reset"
+regs=$work/xcheck_reset/rtl/fbc_apb_regs.sv
+reset_line="      irq_status_q <= '0;"
+if [ "$(grep -c -x -F -- "$reset_line" "$regs")" -eq 1 ]; then
+  grep -v -x -F -- "$reset_line" "$regs" > "$regs.new" && mv "$regs.new" "$regs"
+  fails xcheck_reset xcheck '^apb_irq +FAIL +unknown' x_check "$work/xcheck_reset"
+else
+  miss xcheck_reset "rtl/fbc_apb_regs.sv has no single line '$reset_line' to remove"
+fi
+
+if [ "$failures" -ne 0 ]; then
+  echo "check_negatives: $failures failures, $((SECONDS - start)) s"
+  exit 1
+fi
+echo "check_negatives: pass, every check failed on its bad input, $((SECONDS - start)) s"

@@ -1,0 +1,122 @@
+# Reads BASE_ODB, breaks the one thing that BREAK names, and writes OUT_ODB.
+# The base is only read.
+read_db $::env(BASE_ODB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set break $::env(BREAK)
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# placed standard cells, by name so that every run picks the same
+proc standard_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced] && ![$inst isFixed]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -index 0 $found] {lindex $pair 1}]
+}
+
+proc move_into {inst x y} {
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  puts "break_odb: [$inst getName] moved to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+}
+
+switch $break {
+  utilization {
+    # The netlist grows by a tenth of the core area, as if logic had been
+    # added without a new outline.
+    set master [$db findMaster BUFx16f_ASAP7_75t_R]
+    set core [$block getCoreArea]
+    set count [expr {int(0.1 * [$core dx] * [$core dy] / ([$master getWidth] * [$master getHeight]))}]
+    for {set index 0} {$index < $count} {incr index} {
+      odb::dbInst_create $block $master "negative_buffer_$index"
+    }
+    puts "break_odb: $count [$master getName] added"
+  }
+  macro_halo {
+    # a cell on the open side of the first macro, 0.5 um from its edge
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getName]
+      }
+    }
+    set macro [$block findInst [lindex [lsort $macros] 0]]
+    set box [$macro getBBox]
+    set core [$block getCoreArea]
+    set cell [lindex [standard_cells] 0]
+    if {[$box xMax] + [dbu 10] < [$core xMax]} {
+      set x [expr {[$box xMax] + [dbu 0.5]}]
+    } else {
+      set x [expr {[$box xMin] - [dbu 0.5] - [[$cell getMaster] getWidth]}]
+    }
+    puts "break_odb: next to [$macro getName]"
+    move_into $cell $x [expr {[$box yMin] + [dbu 2.7]}]
+  }
+  scan_chain {
+    set flops {}
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops [$inst getName]
+      }
+    }
+    set flops [lsort $flops]
+    set flop [$block findInst [lindex $flops [expr {[llength $flops] / 2}]]]
+    [$flop findITerm SI] disconnect
+    puts "break_odb: [$flop getName]/SI disconnected"
+  }
+  supply {
+    set cell [lindex [standard_cells] 0]
+    [$cell findITerm VDD] disconnect
+    puts "break_odb: [$cell getName]/VDD disconnected"
+  }
+  slvt {
+    # Every other cell takes its SLVT twin. The lane's database may hold no
+    # SLVT library, since synthesis leaves it out.
+    if {[$db findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+      read_lef -library $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    }
+    set swapped 0
+    set index 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [incr index] % 2} {
+        continue
+      }
+      set twin [$db findMaster [regsub {_ASAP7_75t_[RL]$} [$master getName] _ASAP7_75t_SL]]
+      if {$twin ne "NULL" && $twin ne $master && [$inst swapMaster $twin]} {
+        incr swapped
+      }
+    }
+    if {!$swapped} {
+      error "break_odb: no cell has an SLVT twin"
+    }
+    puts "break_odb: $swapped cells swapped to SLVT"
+  }
+  channel {
+    # the upper left lane moves up until its channel is 12 um
+    set lower [$block findInst u_lane_0]
+    set upper [$block findInst u_lane_1]
+    lassign [$upper getLocation] x y
+    set y [expr {$y + [dbu 12.0] - ([[$upper getBBox] yMin] - [[$lower getBBox] yMax])}]
+    move_into $upper $x $y
+  }
+  sensor_halo {
+    # a cell 3 um left of the sensor, inside its 6 um halo
+    set box [[$block findInst u_sensor] getBBox]
+    set cell [lindex [standard_cells] 0]
+    move_into $cell [expr {[$box xMin] - [dbu 3.0]}] [$box yMin]
+  }
+  default {
+    error "break_odb: no break named '$break'"
+  }
+}
+
+write_db $::env(OUT_ODB)
