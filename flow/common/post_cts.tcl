@@ -43,12 +43,21 @@ foreach entry [expr {[info exists ::macro_clock_pins] ? $::macro_clock_pins : {}
   puts "post_cts: [[$pin getInst] getName] clocked from $best"
 }
 
+# Scan chains follow the leaves now that they exist.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Port budgets count from the mean clock arrival at the registers, which is
 # known only now, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-# Every shift path from a QN to the next SI needs a hold buffer, which is more
-# than the resizer's default cap of a fifth of the instances.
+
+# hardened blocks against the registers on their ports
+if {[info exists ::env(CTS_BALANCE_MACROS)]} {
+  source [file join [file dirname [info script]] macro_balance.tcl]
+}
+
+# The cap on new buffers stays above the default fifth of the instances, which
+# hold repair met when the chains still crossed leaves at every step.
 repair_timing_helper -max_buffer_percent 40
 detailed_placement

@@ -5,9 +5,22 @@ set_wire_rc -clock -layer M5
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the registers. Their clock pins are taken off now and hung on
 # the register tree after it is built.
+# CTS_DETACH_MASTERS names the macros so treated (default every one). A
+# hardened block stays on the tree, which then balances its insertion delay.
 set ::macro_clock_pins {}
+set detach [expr {[info exists ::env(CTS_DETACH_MASTERS)] ? $::env(CTS_DETACH_MASTERS) : "*"}]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set matched 0
+  foreach pattern $detach {
+    if {[string match $pattern [$master getName]]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
     continue
   }
   foreach iterm [$inst getITerms] {

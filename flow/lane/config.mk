@@ -64,8 +64,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
-# Flat timing reads hold inside a block a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 20
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,
+# so the block keeps 8 ps. (Run 004 kept 20, and then every shift step, which
+# has about 19 ps on its own leaf, took a hold buffer.)
+export HOLD_SLACK_MARGIN = 8
 
 # routing
 export MAX_ROUTING_LAYER = M6

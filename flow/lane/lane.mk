@@ -9,14 +9,18 @@ LANE_RESULTS = $(LANE_WORK)/results/asap7/fbc_lane/base
 # DFFHQx4 has no scan twin, and SLVT stays out until the swap by slack at the end.
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
-LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) NUM_CORES=4 \
+# Threads are pinned, since runs repeat exactly only at a fixed count: four
+# up to the clock tree, eight for routing.
+LANE_ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) NUM_CORES=$(1) \
   DONT_USE_CELLS='$(LANE_DONT_USE)'
+LANE_ORFS = $(call LANE_ORFS_AT,4)
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # The digest of every input is kept beside the results. While it matches, the
-# results' dates are brought forward in stage order, so that the flow's own
-# rules take them as current after a fresh checkout.
+# results' dates are brought forward, side files such as clock_period.txt
+# first and then the stages in order, so that the flow's own rules take them
+# as current after a fresh checkout.
 LANE_INPUTS := $(sort $(wildcard $(LANE_ROOT)/rtl/*.sv $(LANE_ROOT)/flow/lane/config.mk \
   $(LANE_ROOT)/flow/lane/*.tcl $(LANE_ROOT)/flow/lane/*.sdc $(LANE_ROOT)/flow/common/*.tcl))
 LANE_DIGEST := $(shell cat $(LANE_INPUTS) | md5sum | cut -c1-32)
@@ -25,14 +29,15 @@ LANE_STAMP   = $(LANE_WORK)/inputs.md5
 .PHONY: lane-stamp
 lane-stamp:
 	@if [ "$$(cat $(LANE_STAMP) 2>/dev/null)" = "$(LANE_DIGEST)" ]; then \
-	  find $(LANE_WORK)/results -type f | sort | xargs -r touch; \
+	  find $(LANE_WORK)/results -type f ! -name '[0-9]*' | xargs -r touch; \
+	  find $(LANE_WORK)/results -type f -name '[0-9]*' | sort | xargs -r touch; \
 	else \
 	  rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports $(LANE_WORK)/objects; \
 	  mkdir -p $(LANE_WORK); \
 	  echo $(LANE_DIGEST) > $(LANE_STAMP); \
 	fi
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-check lane-final clean-lane
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-check lane-final clean-lane
 
 lane-synth: lane-stamp
 	$(LANE_ORFS) synth
@@ -46,8 +51,11 @@ lane-gpl: lane-floorplan
 lane-place: lane-floorplan
 	$(LANE_ORFS) place
 
-lane-final: lane-place
-	$(LANE_ORFS) finish
+lane-cts: lane-place
+	$(LANE_ORFS) cts
+
+lane-final: lane-cts
+	$(call LANE_ORFS_AT,8) finish
 
 lane-check: lane-place
 	cd $(LANE_ROOT) && LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_CHAINS=2 \

@@ -25,7 +25,8 @@ TOP_STAMP   = $(TOP_WORK)/inputs.md5
 
 top-stamp:
 	@if [ "$$(cat $(TOP_STAMP) 2>/dev/null)" = "$(TOP_DIGEST)" ]; then \
-	  find $(TOP_WORK)/results -type f | sort | xargs -r touch; \
+	  find $(TOP_WORK)/results -type f ! -name '[0-9]*' | xargs -r touch; \
+	  find $(TOP_WORK)/results -type f -name '[0-9]*' | sort | xargs -r touch; \
 	else \
 	  rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects; \
 	  mkdir -p $(TOP_WORK); \
