@@ -48,11 +48,37 @@ ci-flow:
 	$(MAKE) lane-place
 	$(MAKE) lane-check
 	$(MAKE) checks-negative
+	$(MAKE) scan-shift-selftest LANE_NETLIST=build/lane/results/asap7/fbc_lane/base/3_place.odb \
+	  LANE_CHAINS_REPORT=build/lane/reports/asap7/fbc_lane/base/scan_chains.rpt
 	CHECK_ODB=build/lane/results/asap7/fbc_lane/base/3_place.odb openroad -exit -no_splash scripts/check_supply.tcl
 	$(SIGNOFF) run signoff/fbc_lane.toml --early build/lane/results/asap7/fbc_lane/base/3_place.odb --out build/signoff/ci_lane_early
 	$(MAKE) lane-views
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/fbc_encoder.toml --early build/top/results/asap7/fbc_encoder/base/1_2_yosys.v --out build/signoff/ci_top_early
+
+# Both levels from a clean checkout to GDS, then sign-off and the project's
+# own scripts. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_CORES  ?= 4
+PROJECT_CHECKS  = lane-check top-check top-bumps-check check-x check-slvt check-sram-power check-ir \
+  scan-shift-lane scan-shift-top flat-timing
+
+.PHONY: signoff signoff-build
+signoff-build:
+	$(MAKE) lane-final
+	$(MAKE) lane-views LANE_VIEW_SOURCE=6_final
+	$(MAKE) top-final
+
+signoff: signoff-build
+	@failed=""; \
+	$(SIGNOFF) run signoff/fbc_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed="$$failed fbc_lane"; \
+	$(SIGNOFF) run signoff/fbc_encoder.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed="$$failed fbc_encoder"; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and script passed"
 
 clean:
 	rm -rf build/*
