@@ -1,0 +1,25 @@
+FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLAT_FLOW_HOME ?= /opt/orfs/flow
+
+TOP_NETLIST  ?= build/top/results/asap7/fbc_encoder/base/6_final.v
+LANE_NETLIST ?= build/lane/results/asap7/fbc_lane/base/6_final.v
+
+# Sign-off's own extraction is taken where it exists, since that is what
+# sign-off timed. ASAP7 has one RC set, so one SPEF serves both corners.
+TOP_SPEF  ?= $(firstword $(wildcard build/signoff/fbc_encoder/parasitics/SS.spef) build/top/results/asap7/fbc_encoder/base/6_final.spef)
+LANE_SPEF ?= $(firstword $(wildcard build/signoff/fbc_lane/parasitics/SS.spef) build/lane/results/asap7/fbc_lane/base/6_final.spef)
+
+FLAT_DIR     ?= build/flat_timing
+FLAT_MODES   ?= func scan_shift
+FLAT_CORNERS ?= slow fast
+FLAT_JOBS    ?= 2
+
+.PHONY: flat-timing
+
+flat-timing:
+	cd $(FLAT_ROOT) && $(PYTHON) scripts/flat_timing.py \
+	  --top-netlist $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST) \
+	  --top-spef $(TOP_SPEF) --lane-spef $(LANE_SPEF) \
+	  --platform $(FLAT_FLOW_HOME)/platforms/asap7 --out $(FLAT_DIR) \
+	  --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' --jobs $(FLAT_JOBS) \
+	  $(if $(filter 1,$(FLAT_ALLOW_MISS)),--allow-miss)
