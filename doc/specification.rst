@@ -508,8 +508,9 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through a two-flop synchronizer in
 its own domain; every other flop has a synchronous reset, because no ASAP7
-scan flop has an asynchronous one. The lanes get a registered synchronous
-reset from the spine.
+scan flop has an asynchronous one. Each lane gets a registered synchronous
+reset from its own lane port, one flop for each lane, kept apart in
+synthesis although the four are equal.
 
 While ``rst_n`` is asserted, ``s_axis_tready``, ``m_axi_awvalid``,
 ``m_axi_wvalid`` and ``m_axi_bready`` are 0. After it is released, the
@@ -563,9 +564,12 @@ Test
 
 Scan replaces every functional flop except the reset synchronizers. There
 are ten chains: two in each lane (``scan_in[2k+1:2k]`` of ``u_lane_k``), one
-for the rest of ``clk`` (bit 8) and one for ``pclk`` (bit 9). Chains are
-stitched by location after placement, and no chain ends on a synchronizer's
-first stage. Clock gates are ASAP7 ICG cells behind ``fbc_clock_gate``, with
+for the rest of ``clk`` (bit 8) and one for ``pclk`` (bit 9), so no chain
+changes clock and none needs a lockup latch. Chains are stitched by location
+after global placement. Once the clock tree exists, each chain keeps its
+flops and its ends but is walked leaf by leaf, so that only the steps from
+one leaf to the next see clock skew and need hold buffers. No chain ends on
+a synchronizer's first stage. Clock gates are ASAP7 ICG cells behind ``fbc_clock_gate``, with
 their test enable tied to ``scan_en``. In the RTL ``scan_out`` is 0, and the
 chains exist only in the netlist.
 
@@ -741,7 +745,12 @@ Clock tree
 
 The top tree enters at the bottom edge and runs up the spine. It balances
 the lanes' internal insertion delay, as their timing views give it, against
-the spine registers that talk to them. SRAM clock pins hang on the register
+the spine registers that talk to them. The tree builder balances each lane
+by its view's insertion delay but estimates the wire to the lane's pin with
+its own model, so after the tree each lane's clock pin gets clock buffers
+in front of it until the pin's arrival plus the mean of the view's minimum
+and maximum clock tree path reaches the mean arrival of the spine registers
+on the lane's ports, at the slow corner. SRAM clock pins hang on the register
 tree rather than on a separate macro tree, so that an SRAM is not clocked
 ahead of the registers that feed it. The port budgets count from the mean
 clock arrival at the registers, so the constraints are read again after the

@@ -21,16 +21,25 @@ module fbc_lane_port (
 
   logic data_clk;
 
+  // Every lane port holds its own copy of the lane reset. The copies are
+  // equal, so flat synthesis would merge them into one flop that drives all
+  // four lanes across the die; keep stops that.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_rst_n <= 1'b0;
+    end else begin
+      lane_rst_n <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_rst_n      <= 1'b0;
       lane_in_valid   <= 1'b0;
       lane_in_first   <= 1'b0;
       lane_burst_pull <= 1'b0;
       tile_ready      <= 1'b0;
       burst_ready     <= 1'b0;
     end else begin
-      lane_rst_n      <= 1'b1;
       lane_in_valid   <= beat_valid;
       lane_in_first   <= beat_valid & beat_first;
       lane_burst_pull <= pull;
