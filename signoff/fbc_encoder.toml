@@ -1,4 +1,5 @@
-include = "signoff/fbc_encoder.limits.toml"
+include = ["signoff/fbc_encoder.limits.toml", "signoff/fbc_encoder.bumps.toml"]
+patience = 3
 design = "design.json"
 
 [[mode]]

@@ -1,4 +1,5 @@
 include = "signoff/fbc_lane.limits.toml"
+patience = 3
 design = "designs/fbc_lane.json"
 
 [[mode]]

@@ -13,8 +13,12 @@ checks: check-x check-slvt check-sram-power check-ir
 check-x:
 	cd $(CHECKS_ROOT) && scripts/xcheck.sh
 
+SLVT_LANE_ODB ?= build/lane/results/asap7/fbc_lane/base/6_final.odb
+SLVT_TOP_ODB  ?= build/top/results/asap7/fbc_encoder/base/6_final.odb
+
 check-slvt:
-	cd $(CHECKS_ROOT) && openroad -exit -no_splash -threads 4 scripts/slvt_share.tcl
+	cd $(CHECKS_ROOT) && LANE_ODB=$(SLVT_LANE_ODB) TOP_ODB=$(SLVT_TOP_ODB) \
+	  openroad -exit -no_splash -threads 4 scripts/slvt_share.tcl
 
 check-sram-power:
 	cd $(CHECKS_ROOT) && $(PYTHON) scripts/sram_power.py $(SRAM_POWER_TABLE)

@@ -78,6 +78,26 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = 8 clk 9 pclk
+export SCAN_NO_END = *stage1*
+
+# clock tree
+# The lanes stay on the tree, which balances their insertion delay from their
+# timing views against the spine's registers.
+export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+export CTS_DETACH_MASTERS =
+export CTS_BALANCE_MACROS = fbc_lane
+export CTS_BALANCE_LIBS = $(LANE_SLOW)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 8
 
 # routing
 export MAX_ROUTING_LAYER = M7
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -29,13 +29,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # lanes, joined from the core grid's M7 straps
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells fbc_lane -halo {2 2 2 2}
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 foreach obstruction $hole {
@@ -50,6 +50,6 @@ define_pdn_grid -name sensor -voltage_domains CORE -macro -cells fbc_sensor
 add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.096 -pitch 4.0 -offset 1.0 -nets {VDD_SENSOR VSS}
 add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 0.4 -pitch 8.0 -offset 2.0 -nets {VDD_SENSOR VSS}
 add_pdn_stripe -grid sensor -layer M9 -width 1.6 -spacing 0.4 -pitch 8.0 -offset 4.0 -nets {VDD_SENSOR VSS}
-add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114

@@ -9,19 +9,22 @@ TOP_RESULTS  = $(TOP_WORK)/results/asap7/fbc_encoder/base
 # DFFHQx4 has no scan twin, and SLVT stays out until the swap by slack at the end.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
+# four threads up to the clock tree, eight for routing, as for the lane
+TOP_ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(1) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_ORFS = $(call TOP_ORFS_AT,4)
 
 # Redone when the content of an input changes, as for the lane; the lane's
 # abstract and timing views are inputs of the top.
 TOP_INPUTS := $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv $(TOP_ROOT)/flow/top/config.mk $(TOP_ROOT)/flow/top/*.tcl \
   $(TOP_ROOT)/flow/top/*.sdc $(TOP_ROOT)/flow/common/*.tcl \
-  $(TOP_ROOT)/views/* $(TOP_ROOT)/build/lane/results/asap7/fbc_lane/base/fbc_lane*))
+  $(TOP_ROOT)/views/* $(TOP_ROOT)/build/lane/results/asap7/fbc_lane/base/fbc_lane* \
+  $(TOP_ROOT)/build/lane/results/asap7/fbc_lane/base/6_final.gds))
 TOP_DIGEST := $(shell cat $(TOP_INPUTS) | md5sum | cut -c1-32)
 TOP_STAMP   = $(TOP_WORK)/inputs.md5
 
-.PHONY: top-stamp top-synth top-floorplan top-gpl top-place top-check clean-top
+.PHONY: top-stamp top-synth top-floorplan top-gpl top-place top-cts top-final top-check clean-top
 
 top-stamp:
 	@if [ "$$(cat $(TOP_STAMP) 2>/dev/null)" = "$(TOP_DIGEST)" ]; then \
@@ -45,9 +48,28 @@ top-gpl: top-floorplan
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-final: top-cts
+	$(call TOP_ORFS_AT,8) finish
+
 top-check: top-place
 	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/3_place.odb \
 	  openroad -exit -no_splash -threads 4 scripts/check_top_floorplan.tcl
 
 clean-top:
 	rm -rf $(TOP_WORK)
+
+# supply source points under the bumps, for sign-off's drop analysis; the
+# committed file must match the floorplan
+.PHONY: top-bumps top-bumps-check
+top-bumps: top-floorplan
+	cd $(TOP_ROOT) && BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_OUT=signoff/fbc_encoder.bumps.toml \
+	  openroad -exit -no_splash scripts/bumps.tcl
+
+top-bumps-check: top-floorplan
+	mkdir -p $(TOP_WORK)/bumps
+	cd $(TOP_ROOT) && BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_OUT=$(TOP_WORK)/bumps/fbc_encoder.bumps.toml \
+	  openroad -exit -no_splash scripts/bumps.tcl
+	diff $(TOP_WORK)/bumps/fbc_encoder.bumps.toml $(TOP_ROOT)/signoff/fbc_encoder.bumps.toml
