@@ -250,6 +250,30 @@ if {[llength $intruders]} {
   pass "no cell inside the macro halos ([um $halo_x] um by [um $halo_y] um)"
 }
 
+# Macro spacing: no two macros abut, since a pin at a macro's edge then lies
+# closer to its neighbour's obstruction than the routing layer's spacing.
+set min_gap [ord::microns_to_dbu 1.08]
+set close {}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    if {max($gap_x, $gap_y) < $min_gap} {
+      lappend close "[$first getName] and [$second getName] [um [expr {max($gap_x, $gap_y)}]] um"
+    }
+  }
+}
+if {[llength $close]} {
+  fail "[llength $close] macro pairs closer than [um $min_gap] um: [lrange $close 0 3]"
+} else {
+  pass "every macro at least [um $min_gap] um from the next"
+}
+
 # Scan: every register is an SDFH unless the flow lists it in SCAN_EXCLUDE.
 set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 set plain {}

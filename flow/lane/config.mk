@@ -54,6 +54,9 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# Repair overfixes slew by a quarter, because the scan_en tree, judged on
+# estimated wires, came out up to 18% over the limit once routed (run 005).
+export SLEW_MARGIN = 25
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 

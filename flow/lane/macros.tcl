@@ -29,14 +29,18 @@ proc macros_of {master pattern} {
 }
 
 # West column, the tile SRAM in the south-west corner next to the intake.
-# Mirroring turns the pins east, into the transform and the packer.
+# Mirroring turns the pins east, into the transform and the packer. The
+# macros stand four rows apart, because each one's lowest pin (rd_out[0])
+# lies 48 nm above its bottom edge, closer than the M4 spacing to the
+# obstruction of a macro abutted below it (run 005).
 set tile_sram [macros_of fakeram7_128x64 u_front.*]
 set coefficient_banks [macros_of fakeram7_128x64 g_coef_bank*]
 lassign [size_of fakeram7_128x64] width height
+set macro_gap [expr {4 * $row_height}]
 set y $core_bottom
 foreach name [concat $tile_sram $coefficient_banks] {
   place_macro -macro_name $name -location [list $core_left $y] -orientation MY
-  set y [expr {$y + $height}]
+  set y [expr {$y + $height + $macro_gap}]
 }
 
 # Slope banks at the north-east corner beside the allocator, pins west. Bank 0
