@@ -18,6 +18,10 @@ Ports and registers are specified in the interface specification. This
 document gives the function, the microarchitecture, the floorplan and the
 plans for clocks, power and test.
 
+The RTL is frozen at commit ``6d354d3``. A later change to it needs a reason
+from a sign-off or flow report, a review finding or a failing test, and is
+recorded with that reason in the run records.
+
 Levels
 ------
 
@@ -738,7 +742,10 @@ to ``VDD``.
 
 The static drop of 3% on each rail is shared as 1% inside a lane and 2% at
 the top, because the two add. The supplies are fed at source points under
-each bump's pad.
+each bump's pad. Bumps stand on a 43.2 um lattice over the M9 strap pairs,
+``VDD`` and ``VSS`` in a checkerboard (21 bumps each), and the sensor has
+one bump over its own grid. Each 16 um pad feeds its net's M9 strap at
+points 2 um apart along the strap.
 
 Clock tree
 ~~~~~~~~~~
