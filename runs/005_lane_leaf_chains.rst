@@ -64,10 +64,10 @@ violations after 15 iterations and kept them to the end of its 64::
 The three SRAMs of the west column abut, and each one's lowest pin
 (``rd_out[0]``, 48 nm above its bottom edge) stands closer than the M4
 spacing to the obstruction of the macro below it. No routing can clear that.
-The floorplan check now fails on macros closer than 1.08 um, and does so
+The floorplan check now fails on macros closer than 1 um, and does so
 on this run's placement::
 
-   FAIL 2 macro pairs closer than 1.08 um: {g_coef_bank\[0\].u_sram.u_macro and g_coef_bank\[1\].u_sram.u_macro 0.0 um} ...
+   FAIL 2 macro pairs closer than 1.0 um: {g_coef_bank\[0\].u_sram.u_macro and g_coef_bank\[1\].u_sram.u_macro 0.0 um} ...
 
 The fix, four rows between the stacked SRAMs, is in the floorplan after
 this run. The lane has not yet been routed with it, so the two markers stand

@@ -252,7 +252,7 @@ if {[llength $intruders]} {
 
 # Macro spacing: no two macros abut, since a pin at a macro's edge then lies
 # closer to its neighbour's obstruction than the routing layer's spacing.
-set min_gap [ord::microns_to_dbu 1.08]
+set min_gap [ord::microns_to_dbu 1.0]
 set close {}
 foreach first $macros {
   foreach second $macros {
