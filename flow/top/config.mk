@@ -37,6 +37,8 @@ SENSOR_FAST  = $(TOP_ROOT)/views/fbc_sensor_ff.lib
 export ADDITIONAL_LEFS = $(LANE_LEF) $(SENSOR_LEF)
 export ADDITIONAL_LIBS = $(LANE_SLOW) $(SENSOR_SLOW)
 export ADDITIONAL_GDS  = $(LANE_VIEWS)/6_final.gds
+# The sensor comes as LEF and Liberty only; its layout is merged later.
+export GDS_ALLOW_EMPTY = fakeram.*|fbc_sensor
 
 # corners
 export CORNER  = WC
