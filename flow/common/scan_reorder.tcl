@@ -226,7 +226,9 @@ proc scan_reorder {} {
       set si [$inst findITerm SI]
       set old_net [$si getNet]
       $si disconnect
-      if {$old_net ne "NULL"} {
+      # The head net stays even when its first flop keeps its place and the
+      # net is briefly left with no load, since the chain is tied to it next.
+      if {$old_net ne "NULL" && [$old_net getName] ne [$head_net getName]} {
         scan_reorder_drop_buffers $old_net
       }
       $si connect $previous
