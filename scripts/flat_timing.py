@@ -23,6 +23,7 @@ RESULT_KEYS = {
     "corner": r"\w+",
     "leaf_instances": r"\d+",
     "unannotated": r"\d+",
+    "allowed_unannotated": r"\S.*",
     "unloaded_drivers": r"\d+",
     "unconstrained": r"\d+",
     "unclocked": r"\d+",
@@ -97,6 +98,8 @@ def judge(run_dir, mode, corner, status, seconds):
     if "unclocked" in values and int(values["unclocked"]) > 0:
         errors.append(f"{values['unclocked']} register clock pins without a clock (see check_setup.rpt)")
     notes = []
+    if values.get("allowed_unannotated", "none") != "none":
+        notes.append(f"loads without parasitics allowed by FLAT_ALLOW_LOADS: {values['allowed_unannotated']}")
     if "unconstrained" in values and int(values["unconstrained"]) > 0:
         notes.append(f"{values['unconstrained']} unconstrained endpoints (see check_setup.rpt)")
 

@@ -170,10 +170,17 @@ proc has_load {pin} {
 }
 
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+# A partially annotated driver is listed with its missing loads below it.
+# FLAT_ALLOW_LOADS names loads that may be missing, for a known defect of a
+# run; such a driver is counted apart and named in the result.
+set allowed_loads [expr {[info exists ::env(FLAT_ALLOW_LOADS)] ? $::env(FLAT_ALLOW_LOADS) : {}}]
 set listed 0
 set unannotated 0
 set unloaded 0
+set allowed {}
 set totals {}
+set kind ""
+set partial {}
 set channel [open $out/annotation.rpt]
 while {[gets $channel line] >= 0} {
   if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
@@ -187,16 +194,35 @@ while {[gets $channel line] >= 0} {
     if {$pin eq ""} {
       fail "unknown driver $name in $out/annotation.rpt"
     }
-    if {[has_load [sta::get_port_pin_error pin $pin]]} {
+    if {$kind eq "partially unannotated"} {
+      dict set partial $name {}
+    } elseif {[has_load [sta::get_port_pin_error pin $pin]]} {
       incr unannotated
     } else {
       incr unloaded
     }
+  } elseif {[regexp {^  (\S+)$} $line -> load] && [dict size $partial]} {
+    dict lappend partial [lindex [dict keys $partial] end] $load
   } elseif {$line ne ""} {
     fail "unparsed line in $out/annotation.rpt: $line"
   }
 }
 close $channel
+dict for {driver loads} $partial {
+  set missing [lmap load $loads {string map {\\ {}} $load}]
+  set open {}
+  foreach load $missing {
+    if {[lsearch -exact $allowed_loads $load] < 0} {
+      lappend open $load
+    }
+  }
+  if {[llength $missing] && ![llength $open]} {
+    lappend allowed "$driver:[join $missing ,]"
+  } else {
+    incr unannotated
+  }
+}
+record allowed_unannotated [expr {[llength $allowed] ? [join $allowed " "] : "none"}]
 if {![dict exists $totals unannotated] || $listed != [tcl::mathop::+ {*}[dict values $totals]]} {
   fail "$out/annotation.rpt lists $listed drivers against its totals $totals"
 }

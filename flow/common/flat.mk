@@ -16,8 +16,11 @@ FLAT_JOBS    ?= 2
 
 .PHONY: flat-timing
 
+# loads that may lack parasitics for a known defect of the run, named one by one
+FLAT_ALLOW_LOADS ?=
+
 flat-timing:
-	cd $(FLAT_ROOT) && $(PYTHON) scripts/flat_timing.py \
+	cd $(FLAT_ROOT) && FLAT_ALLOW_LOADS='$(FLAT_ALLOW_LOADS)' $(PYTHON) scripts/flat_timing.py \
 	  --top-netlist $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST) \
 	  --top-spef $(TOP_SPEF) --lane-spef $(LANE_SPEF) \
 	  --platform $(FLAT_FLOW_HOME)/platforms/asap7 --out $(FLAT_DIR) \
