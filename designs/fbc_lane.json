@@ -61,7 +61,8 @@
     ],
     "instance": "dut.u_lane_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=content"
     ]
   },
   "spec": "doc/specification.rst",

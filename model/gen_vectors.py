@@ -21,6 +21,7 @@ REQUIRED = {
     "near_budget": 4,
     "bound_uniform": 4,
     "tie_lower": 2,
+    "tie_single": 2,
 }
 
 # with STREAMS 12 and 13 no tile can reach the removal bound, so the deepest
@@ -328,6 +329,62 @@ def symmetric_tile(rng):
     return tile_from_planes(luma, chroma, chroma)
 
 
+def single_tie(encoding):
+    """True when a tie that decides the kept-plane counts involves a plane
+    of a stream with Q(s) = 2730 that holds a single one. Its product is 2730
+    itself, so the code keeps bit 1 of the product as its lowest bit."""
+    e = encoding
+    if not tie_matters(e):
+        return False
+    kept = list(e.kept)
+    for winner, plane, code, _ in e.removal_trace:
+        if code != 0:
+            for s in range(e.streams):
+                if s != winner and kept[s] > 0 and e.codes[s][e.top[s] - kept[s] + 1] == code:
+                    for t in (s, winner):
+                        lowest = e.top[t] - kept[t] + 1
+                        if e.table.q[t] == 2730 and e.counts[t][lowest] == 1:
+                            return True
+        kept[winner] -= 1
+    return False
+
+
+def single_tie_tile(rng, streams):
+    """The two chroma level-2 streams tie: the lower one has two ones in
+    plane p below its top, the higher one a single one in plane p + 1, its
+    top. Both codes have E = 2p + 9 and the mantissa of 4/3. The other
+    streams are random, so that some tiles reach the tie just over budget."""
+    table = model.stream_table(streams)
+    members = {s: [i for i in range(model.TILE_SAMPLES) if table.stream_of[i] == s] for s in range(streams)}
+    lower, higher = [s for s in range(streams) if table.q[s] == 2730 and table.e0[s] == 8]
+    p = rng.randint(0, 6)
+    coefficients = [0] * model.TILE_SAMPLES
+    first, second, third = rng.sample(members[lower], 3)
+    coefficients[first] = sign(rng) * (1 << rng.randint(p + 1, 8))
+    coefficients[second] = sign(rng) * (1 << p)
+    coefficients[third] = sign(rng) * (1 << p)
+    coefficients[rng.choice(members[higher])] = sign(rng) * (1 << (p + 1))
+
+    for s in range(streams):
+        if s in (lower, higher) or rng.random() < 0.3:
+            continue
+        top = rng.randint(0, min(TOP_CAP[sb] for sb in table.members[s][1]))
+        leader = rng.choice(members[s])
+        for i in members[s]:
+            if i == leader:
+                coefficients[i] = sign(rng) * ((1 << top) + rng.randrange(1 << top))
+            else:
+                coefficients[i] = sign(rng) * (rng.randrange(1 << top) >> rng.randint(0, 10))
+
+    blocks = []
+    for n in range(24):
+        x = model.inverse_block(coefficients[16 * n:16 * n + 16])
+        if not all(-512 <= v <= 511 for v in x):
+            return None
+        blocks.append(x)
+    return tile_from_centred_blocks(blocks)
+
+
 # corner set
 
 def is_worst_case(encoding):
@@ -356,6 +413,8 @@ def classify(encoding):
         kinds.append("bound_uniform")
     if tie_matters(e):
         kinds.append("tie_lower")
+    if single_tie(e):
+        kinds.append("tie_single")
     return kinds
 
 
@@ -443,6 +502,14 @@ def corner_set(rng, streams):
         e = model.trace_tile(samples, streams)
         if tie_matters(e):
             take("tie_lower_%d" % attempts, samples)
+
+    # ties at a plane with a single one in a 4/3-weighted stream
+    attempts = 0
+    while found["tie_single"] < required["tie_single"] and attempts < 20000:
+        attempts += 1
+        samples = single_tie_tile(rng, streams)
+        if samples is not None and single_tie(model.trace_tile(samples, streams)):
+            take("tie_single_%d" % attempts, samples)
 
     missing = [kind for kind, least in required.items() if found[kind] < least]
     if missing:

@@ -68,7 +68,9 @@ top-bumps: top-floorplan
 	cd $(TOP_ROOT) && BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_OUT=signoff/fbc_encoder.bumps.toml \
 	  openroad -exit -no_splash scripts/bumps.tcl
 
-top-bumps-check: top-floorplan
+# It reads the floorplan as it stands, never rebuilding it.
+top-bumps-check:
+	test -f $(TOP_RESULTS)/2_floorplan.odb
 	mkdir -p $(TOP_WORK)/bumps
 	cd $(TOP_ROOT) && BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_OUT=$(TOP_WORK)/bumps/fbc_encoder.bumps.toml \
 	  openroad -exit -no_splash scripts/bumps.tcl
