@@ -8,8 +8,14 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 002    lane flow                            placement       +108.4     0         -7.0 ps   not run   --     6,457 um2, 53.6%
 003    top flow                             placement       -36.5      -36.5     not read  not run   --     335.29 x 275.40 um
 004    lane flow to GDS                     global route    +2.7       0         +19.4 ps  0         --     7,464 um2, 61.9%
+005    lane, leaf-ordered chains            GDS, sign-off   +58.7      0         +2.6 ps   0         2      6,778 um2, 56.6%
+006    top with balanced lanes              GDS, sign-off   +37.3      0         -16.5 ps  0         0      335.29 x 275.40 um
+007    lane bench against mutants           bench, mutants  --         --        --        --        --     --
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
-Each run has its own record in this folder. Hold is at FF before any hold
-repair. Overflow comes from global routing, and DRC from detailed routing, which no
-run has finished yet.
+Each run has its own record in this folder. Up to run 004, WNS and hold are
+the flow's own figures, and hold is at FF before any hold repair. From run
+005 on, WNS (func, SS) and hold (func, FF) are sign-off's, on its own
+extraction, and DRC counts the router's markers at the end of detailed
+routing. Overflow comes from global routing. runs/signoff.csv holds the
+figures that sign-off recorded.

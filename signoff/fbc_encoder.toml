@@ -112,8 +112,8 @@ reason = "counts in Gray code, so one bit changes for each event"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_sync.transfer_q"]
-reason = "the configuration word is held on pclk from the request to the acknowledge, and the clk side takes it under its synchronized request"
+from = ["u_config_sync.transfer_q", "u_config_sync.answer_q"]
+reason = "the configuration word and the flag that answers a copy request are loaded together on pclk when the request is raised and held until the acknowledge, and the clk side takes both under its synchronized request"
 
 [[allow]]
 what = "unread_input"

@@ -9,81 +9,116 @@ and writes each tile as one 16-beat AXI4 burst. Four hardened encoder lanes
 bursts, and holds the APB registers and the thermal and voltage sensor. The
 block has 21 macros: five SRAMs in each lane and the sensor.
 
-![fbc_encoder after placement](doc/images/fbc_encoder_placed.png)
+![fbc_encoder after routing](doc/images/fbc_encoder_routed.png)
 
-The picture shows the L-shaped top after placement (run 003): the four
-lanes as mirrored pairs, the spine between them with the sensor and its
-keep-out in the middle, and the notch at the upper right that belongs to
-the memory controller.
+The picture shows the routed top of run 006: the four lanes as mirrored
+pairs, the spine between them with the sensor and its keep-out in the
+middle, the M7 to M9 grid, and the notch at the upper right that belongs to
+the memory controller. The routed lane of run 005 is below, with its five
+SRAMs (the tile SRAM and both coefficient banks stacked in the west column,
+the two slope banks at the north-east corner).
+
+![fbc_lane after routing](doc/images/fbc_lane_routed.png)
 
 ## Status
 
-The design exists at full size: specification, reference model, RTL of
-every unit, the self-checking testbench, constraints for both modes at both
-levels, both levels through placement, and the lane through its clock tree
-and global route with stitched scan chains. It is not signed off. Routing to
-GDS, the top's clock tree and the full sign-off runs are the next milestone.
+Both levels have been through the whole flow to GDS and through a full
+`signoff run` (lane: run 005, top: run 006), and flat timing across both
+levels has a figure. Neither level is signed off: the lane's run ends in
+`SIGNOFF FAIL` on four checks, and the top's run was still in its DRC
+check when this submission landed, with nine other checks failed. Every
+miss is listed in `signoff/pending` with its figure and cause.
 
-The figures below come from the RTL of commit `30bfb30` (`STREAMS` = 12);
-runs 002 and 003 used the flow of commit `bd04f06` and run 004 that of
-commit `87165c4`.
+The RTL is frozen at commit `6d354d3`. Runs 005 and 006 used the RTL as it
+stood from commit `7fa8bd6` until then, which for the lane is the frozen
+RTL; the frozen spine keeps its four lane reset flops apart, which run 006's
+netlist does not. Run 005 used the lane flow of commit `54c9b63`. Run 006
+used the top flow of commit `171f60d` with the stitch of `30adcf9` less its
+`scan_out` buffer, and its GDS was merged with the setting of `557930b`.
+The lane fixes of `30adcf9` (SRAM gap, slew margin, `scan_out` buffer) and
+the reorder fix of `46f6540` follow from these runs and have not been
+routed. The sign-off figures are recorded in `runs/signoff.csv` (lane only,
+since the top's run had not ended).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| tile interval (throughput) | at most 64 `clk` cycles | 64.00 | testbench `+test=workload`, signoff bench |
-| core clock at SS, lane | 1.111 ns, 5% OCV, 30 ps uncertainty | +108.4 ps WNS at placement, ideal clocks; +2.7 ps at global route after the tree | runs 002, 004 |
-| core clock at SS, top | as above | -36.5 ps WNS at placement on one reset-bounded path | run 003 |
-| hold at FF | 10 ps uncertainty | lane +19.4 ps at global route, with 10,265 hold buffers | run 004 |
-| routing overflow | none | lane 0 at global route | run 004 |
-| APB clock | 200 MHz, 150 ps uncertainty | met at placement | run 003 |
-| port budgets | pixel 500 ps, AXI 610 ps, APB 2.0 ns | in the SDC; signoff early checks pass | `signoff --early`, both levels |
-| lane utilization | 54% | 53.6% at placement, 61.9% after hold repair | runs 002, 004 |
-| channels between lanes | at most 10 um | 5.4 um | run 003, floorplan check |
-| SLVT share | at most 28% of cells | 0% so far (SLVT is not yet used) | run 002 |
-| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.92% estimated at placement; top not run | run 002 |
-| SRAM power | 4 mW per 128x64, 3 mW per 256x32 | not measured yet | |
-| lane cells | about 24,000 | 29,859 after synthesis | run 001 |
-| top cells | about 12,500 | 11,623 after synthesis | run 003 |
-| RTL coverage | 90% lines and branches | 98.5% lines, 97.6% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants |
+| tile interval (throughput) | at most 64 `clk` cycles | 64.00 | sign-off bench, runs 005 and 006 |
+| core clock, lane | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +58.7 ps setup at SS | sign-off, run 005 |
+| core clock, top | as above | +37.3 ps setup at SS (`pclk` +221.2 ps) | sign-off, run 006 |
+| hold | 10 ps uncertainty, every corner | lane +2.6 ps at FF; top -16.5 ps at FF in `func`, -27.4 ps in `scan_shift` (five items) | sign-off, runs 005 and 006 |
+| flat timing | both levels together | setup +9.9 ps at slow (an AXI input to a clock gate), hold -16.5 ps at fast on four endpoints in `func`; every path through a lane boundary has at least +209 ps of setup | `make flat-timing`, runs 005 and 006 |
+| APB clock | 200 MHz, 150 ps uncertainty | +221.2 ps setup at SS | sign-off, run 006 |
+| port budgets | pixel 500 ps, AXI 610 ps, APB 2.0 ns, lane 390 ps | in the SDCs, held by sign-off | runs 005 and 006 |
+| routing | no overflow, no marker | lane 0 overflow, 2 markers; top 0 overflow, 0 markers | runs 005 and 006 |
+| DRC and LVS | no class of error beyond a stock block's | lane DRC 0, LVS pass; top LVS fails one of seven items; DRC not finished when this landed | sign-off, runs 005 and 006 |
+| lane utilization | 54% | 56.6% after routing (53.6% at placement, run 002) | sign-off, run 005 |
+| channels between lanes | at most 10 um | 5.4 um | floorplan check, run 006 |
+| SLVT share | at most 28% of cells, each level and overall | 0% at both levels (SLVT not used) | `make check-slvt`, runs 005 and 006 |
+| static IR drop | 3% a rail, lane 1% and top 2% | lane 0.29%; top VDD 5.0%, VSS 13.1%, VDD_SENSOR 0.10% with the bump sources; sum over 3% | sign-off, `make check-ir` |
+| SRAM power | 4 mW per 128x64, 3 mW per 256x32 | 2.55 to 2.56 mW each (kit's abstract views) | `make check-sram-power`, run 005 |
+| power | | lane 19.6 mW, top 3.7 mW in the spine's cells and 1.5 mW in the sensor (workload, TT) | sign-off, runs 005 and 006 |
+| lane cells | about 24,000 | 29,854 after synthesis, 31,891 placed | sign-off, run 005 |
+| top cells | about 12,500 | 11,623 after synthesis (run 003); 15,010 placed in run 006, with 1,708 hold buffers | sign-off, run 006 |
+| scan | ten chains, none ending on a synchronizer's first stage | lane 2 x 3,214 and top chains 0 to 8 shift through; run 006's chain 9 is cut, and passes on its placement with the fixed reorder | `make scan-shift-lane`, `scan-shift-top` |
+| RTL coverage | 90% lines and branches | top 98.5% and 97.6%; lane 97.7% and 95.9% | sign-off coverage, in CI |
+| mutants | at least 85%, 90% in control | top 29 of 30, control 17 of 20 (85%); the full run's own mutants had not finished; lane 80% and 90% | sign-off mutants |
 
 ## Closed and open
 
 Closed: the specification with the review table, the bit-exact reference
-model and its vectors, the RTL of the lane and the spine, the testbench
-(eleven runs, all passing), constraints for `func` and `scan_shift` at both
-levels, and both flows through placement on designed floorplans.
+model and its vectors, the RTL of the lane and the spine (frozen), the
+testbench (eleven runs, all passing, coverage in CI), constraints for
+`func` and `scan_shift` at both levels, both flows to GDS with scan chains,
+clock trees and balanced lanes, full sign-off runs of both levels, flat
+timing, the scan shift simulation and the project's own checks, each shown
+failing on a broken input in CI.
 
-Open:
-- detailed routing and GDS of the lane, the top's clock tree and routing,
-  the top's scan chains, and the full sign-off runs of both levels, flat
-  timing and IR drop;
-- the lane's clock tree leaves 210 ps of skew between gated and free
-  registers, so the scan shift paths take 10,265 hold buffers (run 004);
+Open, each in `signoff/pending` with its figure:
+- the top's DRC had not finished when this landed (58 of 191 windows
+  done after 50 minutes), so the top has no full sign-off verdict yet;
+- top static drop: VDD 5.0% and VSS 13.1% against 2%, worst at the lanes'
+  own supply nodes; VSS is far worse than VDD with equal via counts over
+  the lanes, and the cause has not been found (run 006);
+- top hold: five items, worst -27.4 ps in `scan_shift` and -16.5 ps in
+  `func` at FF, on shift steps into flops behind clock gates whose leaf
+  buffer drives 50 fF (run 006);
+- run 006's chain 9 is cut: the reorder freed its head net when the first
+  flop kept its place, so that flop's SI is left floating. The scan shift
+  simulation of the routed top found it; the reorder is fixed, not rerun;
+- the lane's two router markers at the abutted SRAMs, its 49 slews on the
+  `scan_en` tree, and its unbuffered `scan_out` ports (run 005). The
+  floorplan, the repair margin and the stitch are fixed for the next run,
+  which has not been routed;
+- the lane's RTL comparison: synthesis removed 367 constant or duplicate
+  register bits, so the comparison cannot pair them and reports 522
+  registers as differing, although the gate-level bench passes (run 005);
+- the lane's mutants: 26 of 30 with the content run added (run 007). Three
+  sit in the uniform drop, which no input reaches at `STREAMS` = 12, one is a
+  write enable held at 1 on a bank that the transform fully rewrites, and
+  two control survivors (`out_last`, which the spine leaves unconnected, and
+  a one-cycle delay in the transform) remain;
+- the lane cell count (29,854 after synthesis) is 24% above its estimate,
+  and the spine takes 1,708 hold buffers after its tree;
 - the locked planned sizes (lane 48,000 cells, top 25,000) are twice the
   requirements' estimates, which `signoff/pending` records;
-- the lane is 24% above its cell estimate at the smallest legal `STREAMS`;
-- at `STREAMS` = 12 the allocator's 112-removal bound and uniform drop are
-  never reached, so their logic is never exercised and one mutant there
-  survives for want of any input that reaches it;
-- three further mutants survive. By reading the RTL and by probes in every
-  run, none of them changes a port: a slope bank is always free by the time
-  the front checks it (`u_front.slope_free`), the allocator's `filling` flop
-  feeds only registers that are reloaded at the next tile's start, and a
-  one-cycle later load of the chroma counts is absorbed by the wait for luma.
-  The sign-off proofs did not settle them within their minute, and no formal
-  proof was made. The `core_reset` run was extended with resets in the
-  middle of every lane's allocation, which catches a lost reset of the whole
-  allocator.
+- the next run of both levels, with the fixes above and the frozen RTL,
+  which keeps the four lane reset flops apart, has not been made. `make
+  signoff` from this commit would make it.
 
 ## Use
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-model's self-checks, the four-state simulation, the testbench with mutants
-on the top and the
-testbench of the lane where it stands, the lane flow through placement with
-its floorplan check, both levels' `signoff --early`, the lane's views and
-the top's synthesis.
+model's self-checks, the four-state simulation, the testbench with coverage
+and mutants on the top and the testbench and coverage of the lane where it
+stands, the lane flow through placement with its floorplan check, the
+negative tests of the project's checks, the scan shift selftest, both
+levels' `signoff --early`, the lane's views and the top's synthesis.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs
+`signoff` on each and then the project's own scripts, and fails if any of
+them failed. It takes about five hours on this machine, most of it in the
+lane's detailed routing. `SIGNOFF_RECORD=--record` writes the figures to
+`runs/signoff.csv`.
 
 | command | result |
 |---|---|
@@ -91,16 +126,21 @@ the top's synthesis.
 | `make model-check` | the model's self-checks |
 | `make bench` | the testbench under sign-off, both levels |
 | `make lane-place`, `make lane-check` | the lane through placement, and its floorplan and scan check |
-| `make lane-views` | the lane's abstract and timing views, one corner per session |
+| `make lane-final`, `make top-final` | each level to GDS |
+| `make lane-views LANE_VIEW_SOURCE=6_final` | the lane's abstract and timing views, one corner per session |
 | `make top-place`, `make top-check` | the top through placement, and its floorplan check |
+| `make top-bumps`, `make top-bumps-check` | the supply source points under the bumps, and their check against the floorplan |
+| `make flat-timing` | both levels timed together with each lane instance's parasitics |
+| `make scan-shift-lane`, `make scan-shift-top`, `make scan-shift-selftest` | a shift through every chain, and the check shown failing on cut chains |
 | `make check-x` | four-state simulation in Icarus: no control output unknown after reset |
-| `make check-slvt` | SLVT share of cells over four lanes and the top |
+| `make check-slvt` | SLVT share of cells, each level and overall |
 | `make check-sram-power`, `make check-ir` | SRAM power and the IR drop summed across levels, from full sign-off runs |
+| `make checks-negative` | every project check run on a broken input, where it must fail |
 
 The tools are the installed ones: OpenROAD-flow-scripts with the ASAP7
-platform, Yosys with its SystemVerilog frontend, Verilator, Icarus Verilog,
-Python 3, and the machine's `signoff` command, which is the project's
-sign-off. Results go to `build/`.
+platform, OpenROAD and OpenSTA, Yosys with its SystemVerilog frontend,
+Verilator, Icarus Verilog, KLayout, Python 3, and the machine's `signoff`
+command, which is the project's sign-off. Results go to `build/`.
 
 ## Layout of the repository
 
@@ -109,10 +149,10 @@ sign-off. Results go to `build/`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the reference model and the vector generator |
-| `tests/cases/` | generated vectors |
+| `tests/` | generated vectors, the four-state bench, the scan shift bench |
 | `models/`, `views/` | simulation models of macros, and the sensor's LEF and Liberty |
 | `flow/` | ORFS configurations, hooks and constraints of both levels |
-| `signoff/` | sign-off configurations, locked limits and open items |
-| `scripts/` | the project's own checks and pictures |
+| `signoff/` | sign-off configurations, locked limits, bump source points and open items |
+| `scripts/` | the project's own checks, flat timing, scan shift and pictures |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
