@@ -54,14 +54,14 @@ since the top's run had not ended).
 | lane utilization | 54% | 56.6% after routing (53.6% at placement, run 002) | sign-off, run 005 |
 | channels between lanes | at most 10 um | 5.4 um | floorplan check, run 006 |
 | SLVT share | at most 28% of cells, each level and overall | 0% at both levels (SLVT not used) | `make check-slvt`, runs 005 and 006 |
-| static IR drop | 3% a rail, lane 1% and top 2% | lane 0.29%; top VDD 5.0%, VSS 13.1%, VDD_SENSOR 0.10% with the bump sources; sum over 3% | sign-off, `make check-ir` |
+| static IR drop | 3% a rail, lane 1% and top 2% | lane 0.29%; top VDD 5.0%, VSS 13.1%, VDD_SENSOR 0.10% with the bump sources, so the sum is over 3% (`make check-ir` not run, since the top's report was not written) | sign-off, runs 005 and 006 |
 | SRAM power | 4 mW per 128x64, 3 mW per 256x32 | 2.55 to 2.56 mW each (kit's abstract views) | `make check-sram-power`, run 005 |
 | power | | lane 19.6 mW, top 3.7 mW in the spine's cells and 1.5 mW in the sensor (workload, TT) | sign-off, runs 005 and 006 |
 | lane cells | about 24,000 | 29,854 after synthesis, 31,891 placed | sign-off, run 005 |
 | top cells | about 12,500 | 11,623 after synthesis (run 003); 15,010 placed in run 006, with 1,708 hold buffers | sign-off, run 006 |
 | scan | ten chains, none ending on a synchronizer's first stage | lane 2 x 3,214 and top chains 0 to 8 shift through; run 006's chain 9 is cut, and passes on its placement with the fixed reorder | `make scan-shift-lane`, `scan-shift-top` |
 | RTL coverage | 90% lines and branches | top 98.5% and 97.6%; lane 97.7% and 95.9% | sign-off coverage, in CI |
-| mutants | at least 85%, 90% in control | top 29 of 30, control 17 of 20 (85%); the full run's own mutants had not finished; lane 80% and 90% | sign-off mutants |
+| mutants | at least 85%, 90% in control | top 29 of 30, control 17 of 20 (85%), in CI; lane 26 of 30 (86.7%), control 90% (run 007; 80% in run 005) | sign-off mutants |
 
 ## Closed and open
 
