@@ -70,13 +70,15 @@ DEF (74.9 MB, as before). The target now reads the floorplan as it stands.
 Sign-off
 --------
 
-``signoff run signoff/fbc_encoder.toml -j 4 --record`` started on this run's
-``6_final`` database with the lane views of run 005. Its DRC check, which
-runs the kit's deck in 191 windows, had finished 58 of them after 50
-minutes, so the run had not ended when this record was written and left no
-report or recorded figures. The other checks had ended. To read their
-items, the failed checks were run again with ``--only`` on the kept
-database, with ``answer_q`` listed under the qualified crossing.
+``signoff run signoff/fbc_encoder.toml -j 4 --record`` on this run's
+``6_final`` database, with the lane views of run 005, took 96 minutes, most
+of it in the kit's DRC deck over 191 windows, which passes. It gives
+``SIGNOFF FAIL``: 19 checks pass and ten fail (structure, crossings,
+macros, routing, ir, lvs, slack, electrical, constrained, and levels, since
+the lane's own run fails). Mutants catch 29 of 30 and 17 of 20 in control.
+To read the failed items while the DRC ran, the failed checks were run again
+with ``--only`` on the kept database, with ``answer_q`` listed under the
+qualified crossing, which then passes.
 
 =====================================  ============================
 figure                                 sign-off, run 006
@@ -85,7 +87,8 @@ setup slack at SS, clk / pclk          +37.3 / +221.2 ps
 hold slack, func FF / scan_shift FF    -16.5 ps / -27.4 ps
 router markers                         0
 static drop, VDD / VSS / VDD_SENSOR    5.0% / 13.1% / 0.10%
-power, spine cells and sensor          3.7 mW and 1.5 mW
+power, all / spine cells / sensor      83.4 / 3.7 / 1.5 mW
+DRC (kit deck)                         0 beyond the stock classes
 bench, coverage, gatesim               pass
 =====================================  ============================
 

@@ -25,9 +25,9 @@ the two slope banks at the north-east corner).
 Both levels have been through the whole flow to GDS and through a full
 `signoff run` (lane: run 005, top: run 006), and flat timing across both
 levels has a figure. Neither level is signed off: the lane's run ends in
-`SIGNOFF FAIL` on four checks, and the top's run was still in its DRC
-check when this submission landed, with nine other checks failed. Every
-miss is listed in `signoff/pending` with its figure and cause.
+`SIGNOFF FAIL` on four checks and the top's on ten (the lane's verdict
+among them). Every miss is listed in `signoff/pending` with its figure and
+cause.
 
 The RTL is frozen at commit `6d354d3`. Runs 005 and 006 used the RTL as it
 stood from commit `7fa8bd6` until then, which for the lane is the frozen
@@ -37,8 +37,8 @@ used the top flow of commit `171f60d` with the stitch of `30adcf9` less its
 `scan_out` buffer, and its GDS was merged with the setting of `557930b`.
 The lane fixes of `30adcf9` (SRAM gap, slew margin, `scan_out` buffer) and
 the reorder fix of `46f6540` follow from these runs and have not been
-routed. The sign-off figures are recorded in `runs/signoff.csv` (lane only,
-since the top's run had not ended).
+routed. The sign-off figures of both runs are recorded in
+`runs/signoff.csv`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -50,18 +50,18 @@ since the top's run had not ended).
 | APB clock | 200 MHz, 150 ps uncertainty | +221.2 ps setup at SS | sign-off, run 006 |
 | port budgets | pixel 500 ps, AXI 610 ps, APB 2.0 ns, lane 390 ps | in the SDCs, held by sign-off | runs 005 and 006 |
 | routing | no overflow, no marker | lane 0 overflow, 2 markers; top 0 overflow, 0 markers | runs 005 and 006 |
-| DRC and LVS | no class of error beyond a stock block's | lane DRC 0, LVS pass; top LVS fails one of seven items; DRC not finished when this landed | sign-off, runs 005 and 006 |
+| DRC and LVS | no class of error beyond a stock block's | lane DRC 0, LVS pass; top DRC 0 beyond the stock classes, LVS fails one of seven items (the open of chain 9) | sign-off, runs 005 and 006 |
 | lane utilization | 54% | 56.6% after routing (53.6% at placement, run 002) | sign-off, run 005 |
 | channels between lanes | at most 10 um | 5.4 um | floorplan check, run 006 |
 | SLVT share | at most 28% of cells, each level and overall | 0% at both levels (SLVT not used) | `make check-slvt`, runs 005 and 006 |
-| static IR drop | 3% a rail, lane 1% and top 2% | lane 0.29%; top VDD 5.0%, VSS 13.1%, VDD_SENSOR 0.10% with the bump sources, so the sum is over 3% (`make check-ir` not run, since the top's report was not written) | sign-off, runs 005 and 006 |
+| static IR drop | 3% a rail, lane 1% and top 2% | lane 0.29%; top VDD 5.0%, VSS 13.1%, VDD_SENSOR 0.10% with the bump sources, so the sum is over 3% (`make check-ir` not run) | sign-off, runs 005 and 006 |
 | SRAM power | 4 mW per 128x64, 3 mW per 256x32 | 2.55 to 2.56 mW each (kit's abstract views) | `make check-sram-power`, run 005 |
-| power | | lane 19.6 mW, top 3.7 mW in the spine's cells and 1.5 mW in the sensor (workload, TT) | sign-off, runs 005 and 006 |
+| power | | lane 19.6 mW, top 83.4 mW in all, of which the spine's cells 3.7 mW and the sensor 1.5 mW (workload, TT) | sign-off, runs 005 and 006 |
 | lane cells | about 24,000 | 29,854 after synthesis, 31,891 placed | sign-off, run 005 |
 | top cells | about 12,500 | 11,623 after synthesis (run 003); 15,010 placed in run 006, with 1,708 hold buffers | sign-off, run 006 |
 | scan | ten chains, none ending on a synchronizer's first stage | lane 2 x 3,214 and top chains 0 to 8 shift through; run 006's chain 9 is cut, and passes on its placement with the fixed reorder | `make scan-shift-lane`, `scan-shift-top` |
 | RTL coverage | 90% lines and branches | top 98.5% and 97.6%; lane 97.7% and 95.9% | sign-off coverage, in CI |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30, control 17 of 20 (85%), in CI; lane 26 of 30 (86.7%), control 90% (run 007; 80% in run 005) | sign-off mutants |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30, control 17 of 20, in run 006 and in CI; lane 26 of 30 (86.7%), control 90% (run 007; 80% in run 005) | sign-off mutants |
 
 ## Closed and open
 
@@ -74,8 +74,6 @@ timing, the scan shift simulation and the project's own checks, each shown
 failing on a broken input in CI.
 
 Open, each in `signoff/pending` with its figure:
-- the top's DRC had not finished when this landed (58 of 191 windows
-  done after 50 minutes), so the top has no full sign-off verdict yet;
 - top static drop: VDD 5.0% and VSS 13.1% against 2%, worst at the lanes'
   own supply nodes; VSS is far worse than VDD with equal via counts over
   the lanes, and the cause has not been found (run 006);
