@@ -9,7 +9,7 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 003    top flow                             placement       -36.5      -36.5     not read  not run   --     335.29 x 275.40 um
 004    lane flow to GDS                     global route    +2.7       0         +19.4 ps  0         --     7,464 um2, 61.9%
 005    lane, leaf-ordered chains            GDS, sign-off   +58.7      0         +2.6 ps   0         2      6,778 um2, 56.6%
-006    top with balanced lanes              GDS, sign-off   +37.3      0         -27.9 ps  0         0      335.29 x 275.40 um
+006    top with balanced lanes              GDS, sign-off   +37.3      0         -16.5 ps  0         0      335.29 x 275.40 um
 007    lane bench against mutants           bench, mutants  --         --        --        --        --     --
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
