@@ -46,6 +46,11 @@ foreach entry [expr {[info exists ::macro_clock_pins] ? $::macro_clock_pins : {}
 # Scan chains follow the leaves now that they exist.
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+# scan_en as a tree of its own, before repair judges it on estimated wires
+if {[info exists ::env(SCAN_EN_TREE)] && $::env(SCAN_EN_TREE)} {
+  source [file join [file dirname [info script]] scan_en_tree.tcl]
+}
+
 # Port budgets count from the mean clock arrival at the registers, which is
 # known only now, so the constraints are read again before timing repair.
 set ::clock_tree_built 1

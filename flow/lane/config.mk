@@ -65,6 +65,8 @@ export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+# scan_en gets a buffer tree of its own after the clock tree (post_cts.tcl)
+export SCAN_EN_TREE = 1
 export FLOW_SDC = $(SDC_FILE)
 
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,

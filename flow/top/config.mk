@@ -94,6 +94,8 @@ export CTS_BALANCE_LIBS = $(LANE_SLOW)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+# scan_en gets a buffer tree of its own after the clock tree (post_cts.tcl)
+export SCAN_EN_TREE = 1
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 8
 
