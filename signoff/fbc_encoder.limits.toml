@@ -68,3 +68,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_tile_interval"
 max = 64.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 92400.0
