@@ -52,7 +52,7 @@ ci-flow:
 	  LANE_CHAINS_REPORT=build/lane/reports/asap7/fbc_lane/base/scan_chains.rpt
 	CHECK_ODB=build/lane/results/asap7/fbc_lane/base/3_place.odb openroad -exit -no_splash scripts/check_supply.tcl
 	$(SIGNOFF) run signoff/fbc_lane.toml --early build/lane/results/asap7/fbc_lane/base/3_place.odb --out build/signoff/ci_lane_early
-	$(MAKE) lane-views
+	$(MAKE) lane-release
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/fbc_encoder.toml --early build/top/results/asap7/fbc_encoder/base/1_2_yosys.v --out build/signoff/ci_top_early
 
@@ -67,7 +67,7 @@ PROJECT_CHECKS  = lane-check top-check top-bumps-check check-x check-slvt check-
 .PHONY: signoff signoff-build
 signoff-build:
 	$(MAKE) lane-final
-	$(MAKE) lane-views LANE_VIEW_SOURCE=6_final
+	$(MAKE) lane-release LANE_VIEW_SOURCE=6_final
 	$(MAKE) top-final
 
 signoff: signoff-build

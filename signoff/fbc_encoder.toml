@@ -60,9 +60,9 @@ load_ff = 4
 
 [[macro]]
 name = "fbc_lane"
-lef = "build/lane/results/asap7/fbc_lane/base/fbc_lane.lef"
-gds = "build/lane/results/asap7/fbc_lane/base/6_final.gds"
-lib = { slow = "build/lane/results/asap7/fbc_lane/base/fbc_lane_WC.lib", typical = "build/lane/results/asap7/fbc_lane/base/fbc_lane_TC.lib", fast = "build/lane/results/asap7/fbc_lane/base/fbc_lane_BC.lib" }
+lef = "build/lane_release/fbc_lane.lef"
+gds = "build/lane_release/fbc_lane.gds"
+lib = { slow = "build/lane_release/fbc_lane_WC.lib", typical = "build/lane_release/fbc_lane_TC.lib", fast = "build/lane_release/fbc_lane_BC.lib" }
 
 [[macro]]
 name = "fbc_sensor"

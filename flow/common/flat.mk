@@ -2,12 +2,13 @@ FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLAT_FLOW_HOME ?= /opt/orfs/flow
 
 TOP_NETLIST  ?= build/top/results/asap7/fbc_encoder/base/6_final.v
-LANE_NETLIST ?= build/lane/results/asap7/fbc_lane/base/6_final.v
+# the lane as released to the top
+LANE_NETLIST ?= build/lane_release/fbc_lane.v
 
 # Sign-off's own extraction is taken where it exists, since that is what
 # sign-off timed. ASAP7 has one RC set, so one SPEF serves both corners.
 TOP_SPEF  ?= $(firstword $(wildcard build/signoff/fbc_encoder/parasitics/SS.spef) build/top/results/asap7/fbc_encoder/base/6_final.spef)
-LANE_SPEF ?= $(firstword $(wildcard build/signoff/fbc_lane/parasitics/SS.spef) build/lane/results/asap7/fbc_lane/base/6_final.spef)
+LANE_SPEF ?= $(firstword $(wildcard build/signoff/fbc_lane/parasitics/SS.spef) build/lane_release/fbc_lane.spef)
 
 FLAT_DIR     ?= build/flat_timing
 FLAT_MODES   ?= func scan_shift

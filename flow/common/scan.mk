@@ -13,8 +13,11 @@ SCAN_LANE = --top fbc_lane --netlist $(LANE_NETLIST) --report fbc_lane=$(LANE_CH
 
 # Chains 0 to 7 run through the lanes, whose netlist and report complete the
 # top's. Chain 9 holds the pclk flops and shifts on pclk.
-SCAN_TOP = --top fbc_encoder --netlist $(TOP_NETLIST) --netlist $(LANE_NETLIST) \
-  --report fbc_encoder=$(TOP_CHAINS_REPORT) --report fbc_lane=$(LANE_CHAINS_REPORT) \
+# The lanes are those of the release that the top was built from.
+RELEASE_NETLIST       ?= build/lane_release/fbc_lane.v
+RELEASE_CHAINS_REPORT ?= build/lane_release/scan_chains.rpt
+SCAN_TOP = --top fbc_encoder --netlist $(TOP_NETLIST) --netlist $(RELEASE_NETLIST) \
+  --report fbc_encoder=$(TOP_CHAINS_REPORT) --report fbc_lane=$(RELEASE_CHAINS_REPORT) \
   --clock clk --clock pclk --chain-clock 9=pclk --high scan_en,scan_mode,rst_n,presetn
 
 .PHONY: scan-shift-lane scan-shift-top scan-shift-selftest

@@ -37,7 +37,7 @@ lane-stamp:
 	  echo $(LANE_DIGEST) > $(LANE_STAMP); \
 	fi
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-check lane-final clean-lane
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-check lane-final clean-lane
 
 lane-synth: lane-stamp
 	$(LANE_ORFS) synth
@@ -53,6 +53,9 @@ lane-place: lane-floorplan
 
 lane-cts: lane-place
 	$(LANE_ORFS) cts
+
+lane-grt: lane-cts
+	$(LANE_ORFS) grt
 
 lane-final: lane-cts
 	$(call LANE_ORFS_AT,8) finish

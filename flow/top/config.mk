@@ -4,7 +4,7 @@ export PLATFORM    = asap7
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW    := $(TOP_ROOT)/flow/top
 COMMON_FLOW := $(TOP_ROOT)/flow/common
-LANE_VIEWS  ?= $(TOP_ROOT)/build/lane/results/asap7/fbc_lane/base
+LANE_VIEWS  ?= $(TOP_ROOT)/build/lane_release
 
 # rtl
 export VERILOG_FILES = $(addprefix $(TOP_ROOT)/rtl/, \
@@ -36,7 +36,7 @@ SENSOR_SLOW  = $(TOP_ROOT)/views/fbc_sensor_ss.lib
 SENSOR_FAST  = $(TOP_ROOT)/views/fbc_sensor_ff.lib
 export ADDITIONAL_LEFS = $(LANE_LEF) $(SENSOR_LEF)
 export ADDITIONAL_LIBS = $(LANE_SLOW) $(SENSOR_SLOW)
-export ADDITIONAL_GDS  = $(LANE_VIEWS)/6_final.gds
+export ADDITIONAL_GDS  = $(LANE_VIEWS)/fbc_lane.gds
 # The sensor comes as LEF and Liberty only; its layout is merged later.
 export GDS_ALLOW_EMPTY = fakeram.*|fbc_sensor
 
@@ -92,6 +92,12 @@ export CTS_DETACH_MASTERS =
 export CTS_BALANCE_MACROS = fbc_lane
 export CTS_BALANCE_LIBS = $(LANE_SLOW)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree builder takes the lanes' clock pins and the clock gates as macro
+# sinks and grouped them four at a time over up to 285 um, so one gate hung
+# 167 um from its leaf buffer and its flops were clocked 90 ps late (run 006).
+# Macro clusters stay within 40 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -macro_clustering_max_diameter 40 -macro_clustering_size 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 # scan_en gets a buffer tree of its own after the clock tree (post_cts.tcl)

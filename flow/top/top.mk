@@ -19,12 +19,11 @@ TOP_ORFS = $(call TOP_ORFS_AT,4)
 # abstract and timing views are inputs of the top.
 TOP_INPUTS := $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv $(TOP_ROOT)/flow/top/config.mk $(TOP_ROOT)/flow/top/*.tcl \
   $(TOP_ROOT)/flow/top/*.sdc $(TOP_ROOT)/flow/common/*.tcl \
-  $(TOP_ROOT)/views/* $(TOP_ROOT)/build/lane/results/asap7/fbc_lane/base/fbc_lane* \
-  $(TOP_ROOT)/build/lane/results/asap7/fbc_lane/base/6_final.gds))
+  $(TOP_ROOT)/views/* $(TOP_ROOT)/build/lane_release/*))
 TOP_DIGEST := $(shell cat $(TOP_INPUTS) | md5sum | cut -c1-32)
 TOP_STAMP   = $(TOP_WORK)/inputs.md5
 
-.PHONY: top-stamp top-synth top-floorplan top-gpl top-place top-cts top-final top-check clean-top
+.PHONY: top-stamp top-synth top-floorplan top-gpl top-place top-cts top-grt top-final top-check clean-top
 
 top-stamp:
 	@if [ "$$(cat $(TOP_STAMP) 2>/dev/null)" = "$(TOP_DIGEST)" ]; then \
@@ -39,7 +38,10 @@ top-stamp:
 top-synth: top-stamp
 	$(TOP_ORFS) synth
 
+# A placement-stage abstract never reaches a floorplan, so never a routed top.
 top-floorplan: top-synth
+	@grep -q '^6_final ' $(TOP_ROOT)/build/lane_release/source.txt || \
+	  { echo "top-floorplan: the lane release is not from the routed lane"; exit 1; }
 	$(TOP_ORFS) floorplan
 
 top-gpl: top-floorplan
@@ -50,6 +52,9 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_ORFS) cts
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
 
 top-final: top-cts
 	$(call TOP_ORFS_AT,8) finish
