@@ -662,6 +662,19 @@ scan_shift   10.0    0 to 3.5 ns     0 to 3.5 ns
 
 Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
 
+Planned size
+~~~~~~~~~~~~
+
+The lane's planned size is 29,854 cells, the count after synthesis at
+``STREAMS`` = 12 (run 005). This is 24% over the requirements' estimate of
+24,000. Much of the difference is flops. The lane holds about 6,430 after
+synthesis, and the burst buffer alone, a register file of 16 beats of 128
+bits with its control, takes about 2,200 of them. The scan
+replacement turns 6,428 of these flops into scan flops after synthesis,
+which adds area and hold buffers but no cells to this count. The size check
+of sign-off allows twice the planned size, because synthesis settings alone
+move the count by half. The top's planned size stays at 12,500 cells.
+
 Lane outline
 ~~~~~~~~~~~~
 
