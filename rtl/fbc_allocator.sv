@@ -54,7 +54,7 @@ module fbc_allocator
   logic [2:0]           read_row;
   logic                 filling;
   logic                 fill_high;
-  logic [9:0]           drop_bits;
+  logic [9:2]           drop_bits;
 
   logic [7:0]           stream_rate [STREAMS];
   logic [8*STREAMS-1:0] drop_rates;
@@ -111,7 +111,7 @@ module fbc_allocator
   );
 
   // total after a removal or a uniform step
-  assign removed_bits = (state == DROP) ? drop_bits : 10'(stream_rate[winner]);
+  assign removed_bits = (state == DROP) ? {drop_bits, 2'b00} : 10'(stream_rate[winner]);
   assign total_after  = total - 13'(removed_bits);
   assign still_over   = total_after > 13'(PAYLOAD_BITS);
 
@@ -207,8 +207,9 @@ module fbc_allocator
       total <= total_after;
     end
 
+    // every stream size is a multiple of four, so the two low bits of a sum are zero
     if (state == SUM) begin
-      drop_bits <= drop_sum;
+      drop_bits <= drop_sum[9:2];
     end
   end
 

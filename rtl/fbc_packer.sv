@@ -200,10 +200,22 @@ module fbc_packer
     assign field[12*slot +: 12] = kept_bits(coef_rd_data[12*slot +: 12], stage1_top, stage1_kept);
     assign length[4*slot +: 4]  = (stage1_kept == 4'd0) ? 4'd0 : stage1_kept + 4'd1;
 
+    // a field is at most 15 bits long, so the offset of slot k never exceeds 15k
     if (slot == 0) begin : g_first
-      assign offset[5:0] = '0;
+      assign offset[5:0]        = '0;
+      assign stage2_offset[5:0] = '0;
     end else begin : g_next
+      localparam int WIDTH = $clog2(15 * slot + 1);
+
+      logic [WIDTH-1:0] offset_q;
+
       assign offset[6*slot +: 6] = offset[6*(slot-1) +: 6] + 6'(length[4*(slot-1) +: 4]);
+
+      always_ff @(posedge clk) begin
+        offset_q <= WIDTH'(offset[6*slot +: 6]);
+      end
+
+      assign stage2_offset[6*slot +: 6] = 6'(offset_q);
     end
   end
 
@@ -215,8 +227,7 @@ module fbc_packer
     end else begin
       stage2_length <= chunk_length;
     end
-    stage2_field  <= field;
-    stage2_offset <= offset;
+    stage2_field <= field;
   end
 
   // stage 2: the five fields side by side

@@ -34,7 +34,8 @@ module fbc_plane_counter #(
   endfunction
 
   logic [10:0] magnitude [16];
-  logic [2:0]  subband_count [7][PLANES];
+  logic [10:0] level2_ones [4];
+  logic [2:0]  level1_count [3][PLANES];
   logic        count_valid;
   logic [4:0]  blocks_counted;
   logic        cb_copy;
@@ -50,14 +51,15 @@ module fbc_plane_counter #(
     end
   end
 
+  // a level-2 subband has one coefficient a block, so its count is the magnitude bit itself
   always_ff @(posedge clk) begin
+    for (int subband = 0; subband < 4; subband++) begin
+      level2_ones[subband] <= magnitude[subband];
+    end
     for (int p = 0; p < PLANES; p++) begin
-      for (int subband = 0; subband < 4; subband++) begin
-        subband_count[subband][p] <= 3'(magnitude[subband][p]);
-      end
       for (int group = 0; group < 3; group++) begin
-        subband_count[4+group][p] <= 3'(magnitude[4+4*group][p]) + 3'(magnitude[5+4*group][p])
-                                   + 3'(magnitude[6+4*group][p]) + 3'(magnitude[7+4*group][p]);
+        level1_count[group][p] <= 3'(magnitude[4+4*group][p]) + 3'(magnitude[5+4*group][p])
+                                + 3'(magnitude[6+4*group][p]) + 3'(magnitude[7+4*group][p]);
       end
     end
   end
@@ -101,7 +103,11 @@ module fbc_plane_counter #(
       logic [WIDTH-1:0] count;
       logic [2:0]       increment;
 
-      assign increment = count_valid ? subband_count[subband][p] : 3'd0;
+      if (subband < 4) begin : g_level2
+        assign increment = count_valid ? 3'(level2_ones[subband][p]) : 3'd0;
+      end else begin : g_level1
+        assign increment = count_valid ? level1_count[subband-4][p] : 3'd0;
+      end
 
       // the restart selects after the add, so its wide fanout runs beside the adder
       always_ff @(posedge clk) begin

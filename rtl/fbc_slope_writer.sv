@@ -102,7 +102,8 @@ module fbc_slope_writer #(
   logic [3:0]   price_stream;
   logic [2:0]   price_word;
   logic         price_last;
-  logic [17:0]  product [2];
+  logic [17:0]  full_product [2];
+  logic [17:1]  product [2];
   logic [5:0]   exponent_base [2];
   logic         above_top [2];
   logic         zero_count [2];
@@ -115,6 +116,8 @@ module fbc_slope_writer #(
   logic [5:0]   exponent [2];
   logic [15:0]  code [2];
   logic         wr_last;
+  logic [6:0]   wr_index;
+  logic [12:2]  rate_sum;
 
   // stream sequencing
   assign position_stream = ORDER[4*position[3:0] +: 4];
@@ -207,12 +210,19 @@ module fbc_slope_writer #(
     end
   end
 
+  // 2730 is even, so bit 0 of a product is always zero and is not stored
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      full_product[h] = pair_info[11] ? 18'(pair_count[h]) * 18'd2730 : {pair_count[h], 11'd0};
+    end
+  end
+
   always_ff @(posedge clk) begin
     price_stream <= pair_stream;
     price_word   <= pair_word;
     price_last   <= pair_last;
     for (int h = 0; h < 2; h++) begin
-      product[h]       <= pair_info[11] ? 18'(pair_count[h]) * 18'd2730 : {pair_count[h], 11'd0};
+      product[h]       <= full_product[h][17:1];
       exponent_base[h] <= 6'(2 * plane[h]) + 6'(pair_info[10:7]) - 6'(plane[h] == top);
       above_top[h]     <= empty || plane[h] > top;
       zero_count[h]    <= pair_count[h] == 7'd0;
@@ -222,13 +232,16 @@ module fbc_slope_writer #(
   // top planes and the rate with every plane kept
   assign stream_rate = 11'(pair_info[6:0]) * 11'(top + 4'd2);
 
+  // stream sizes are multiples of four, so the two low bits of the rate are zero
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      rate_total <= 13'd0;
+      rate_sum <= '0;
     end else if (pair_valid && pair_word == 3'd0 && !empty) begin
-      rate_total <= rate_total + 13'(stream_rate);
+      rate_sum <= rate_sum + 11'(stream_rate[10:2]);
     end
   end
+
+  assign rate_total = {rate_sum, 2'b00};
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_top
     always_ff @(posedge clk) begin
@@ -249,7 +262,7 @@ module fbc_slope_writer #(
           lead[h] = 3'(bit_index);
         end
       end
-      mantissa[h] = 10'(product[h] >> (lead[h] + 3'd1));
+      mantissa[h] = 10'(product[h] >> lead[h]);
       exponent[h] = exponent_base[h] + 6'(lead[h]);
       if (above_top[h]) begin
         code[h] = SLOPE_NONE;
@@ -263,15 +276,17 @@ module fbc_slope_writer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_en   <= 1'b0;
-      wr_last <= 1'b0;
-      wr_addr <= 8'd0;
+      wr_en    <= 1'b0;
+      wr_last  <= 1'b0;
+      wr_index <= 7'd0;
     end else begin
-      wr_en   <= price_valid;
-      wr_last <= price_valid && price_last;
-      wr_addr <= {1'b0, price_stream, price_word};
+      wr_en    <= price_valid;
+      wr_last  <= price_valid && price_last;
+      wr_index <= {price_stream, price_word};
     end
   end
+
+  assign wr_addr = {1'b0, wr_index};
 
   always_ff @(posedge clk) begin
     wr_data <= {code[1], code[0]};

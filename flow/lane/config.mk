@@ -40,7 +40,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # synthesis
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(LANE_FLOW)/synth_arrays.tcl
 
 # floorplan
 export DIE_AREA  = 0 0 142.56 88.02

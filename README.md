@@ -87,9 +87,13 @@ Open, each in `signoff/pending` with its figure:
   `scan_en` tree, and its unbuffered `scan_out` ports (run 005). The
   floorplan, the repair margin and the stitch are fixed for the next run,
   which has not been routed;
-- the lane's RTL comparison: synthesis removed 367 constant or duplicate
-  register bits, so the comparison cannot pair them and reports 522
-  registers as differing, although the gate-level bench passes (run 005);
+- the lane's RTL comparison (run 005): synthesis packed unpacked arrays
+  into wide words and recoded the allocator's state machine, so register
+  names meant other bits in the netlist and 522 registers were reported as
+  differing. The lane flow now maps arrays element by element and keeps the
+  state encoding, and the lane's RTL no longer holds the 104 register bits
+  that synthesis proved constant. The comparison passes on a netlist
+  synthesized that way, and the lane has not been rebuilt with it;
 - the lane's mutants: 26 of 30 with the content run added (run 007). Three
   sit in the uniform drop, which no input reaches at `STREAMS` = 12, one is a
   write enable held at 1 on a bank that the transform fully rewrites, and
