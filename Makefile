@@ -1,6 +1,6 @@
 SHELL        := /bin/bash
 PYTHON       ?= python3
-STREAMS      ?= 16
+STREAMS      ?= 12
 SIGNOFF      ?= signoff
 
 export TMPDIR := /tmp

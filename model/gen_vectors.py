@@ -22,6 +22,8 @@ REQUIRED = {
     "bound_uniform": 4,
     "tie_lower": 2,
     "tie_single": 2,
+    "tie_double_even": 1,
+    "tie_double_odd": 1,
 }
 
 # with STREAMS 12 and 13 no tile can reach the removal bound, so the deepest
@@ -329,41 +331,62 @@ def symmetric_tile(rng):
     return tile_from_planes(luma, chroma, chroma)
 
 
-def single_tie(encoding):
-    """True when a tie that decides the kept-plane counts involves a plane
-    of a stream with Q(s) = 2730 that holds a single one. Its product is 2730
-    itself, so the code keeps bit 1 of the product as its lowest bit."""
+def tie_planes(encoding, counts, alone=False):
+    """Planes that meet a tie deciding the kept-plane counts, in a stream
+    with Q(s) = 2730 whose count of ones is in counts. With alone, the other
+    code of the tie must not be such a plane too."""
     e = encoding
     if not tie_matters(e):
-        return False
+        return []
+    planes = []
     kept = list(e.kept)
     for winner, plane, code, _ in e.removal_trace:
         if code != 0:
             for s in range(e.streams):
                 if s != winner and kept[s] > 0 and e.codes[s][e.top[s] - kept[s] + 1] == code:
-                    for t in (s, winner):
-                        lowest = e.top[t] - kept[t] + 1
-                        if e.table.q[t] == 2730 and e.counts[t][lowest] == 1:
-                            return True
+                    lowest = {t: e.top[t] - kept[t] + 1 for t in (s, winner)}
+                    inside = {t: e.table.q[t] == 2730 and e.counts[t][lowest[t]] in counts for t in (s, winner)}
+                    for t, other in ((s, winner), (winner, s)):
+                        if inside[t] and not (alone and inside[other]):
+                            planes.append(lowest[t])
         kept[winner] -= 1
-    return False
+    return planes
 
 
-def single_tie_tile(rng, streams):
-    """The two chroma level-2 streams tie: the lower one has two ones in
-    plane p below its top, the higher one a single one in plane p + 1, its
-    top. Both codes have E = 2p + 9 and the mantissa of 4/3. The other
-    streams are random, so that some tiles reach the tie just over budget."""
+def single_tie(encoding):
+    """A single one gives the product 2730 itself, so the code keeps bit 1
+    of the product as its lowest bit."""
+    return len(tie_planes(encoding, (1,))) > 0
+
+
+def double_tie_kinds(encoding):
+    """Two or three ones give a product below 2^13, so the code keeps bit 2
+    of the product as its lowest bit. The two planes of a slope word take
+    separate paths through the writer, so both parities are wanted."""
+    planes = tie_planes(encoding, (2, 3), alone=True)
+    return sorted({"tie_double_odd" if plane % 2 else "tie_double_even" for plane in planes})
+
+
+def single_tie_tile(rng, streams, ones=1):
+    """The two chroma level-2 streams tie: the higher one has the given
+    number of ones in plane p + 1, its top, and the lower one twice as many
+    in plane p below its top. Both codes have the mantissa of 4/3 and the
+    same E, 2p + 9 for one one and 2p + 10 for two. The other streams are
+    random, so that some tiles reach the tie just over budget."""
     table = model.stream_table(streams)
     members = {s: [i for i in range(model.TILE_SAMPLES) if table.stream_of[i] == s] for s in range(streams)}
     lower, higher = [s for s in range(streams) if table.q[s] == 2730 and table.e0[s] == 8]
     p = rng.randint(0, 6)
     coefficients = [0] * model.TILE_SAMPLES
-    first, second, third = rng.sample(members[lower], 3)
-    coefficients[first] = sign(rng) * (1 << rng.randint(p + 1, 8))
-    coefficients[second] = sign(rng) * (1 << p)
-    coefficients[third] = sign(rng) * (1 << p)
-    coefficients[rng.choice(members[higher])] = sign(rng) * (1 << (p + 1))
+    chosen = rng.sample(members[lower], 1 + 2 * ones)
+    coefficients[chosen[0]] = sign(rng) * (1 << rng.randint(p + 1, 8))
+    for i in chosen[1:]:
+        coefficients[i] = sign(rng) * (1 << p)
+    if ones == 1:
+        coefficients[rng.choice(members[higher])] = sign(rng) * (1 << (p + 1))
+    else:
+        for i in rng.sample(members[higher], ones):
+            coefficients[i] = sign(rng) * (1 << (p + 1))
 
     for s in range(streams):
         if s in (lower, higher) or rng.random() < 0.3:
@@ -415,6 +438,7 @@ def classify(encoding):
         kinds.append("tie_lower")
     if single_tie(e):
         kinds.append("tie_single")
+    kinds += double_tie_kinds(e)
     return kinds
 
 
@@ -510,6 +534,18 @@ def corner_set(rng, streams):
         samples = single_tie_tile(rng, streams)
         if samples is not None and single_tie(model.trace_tile(samples, streams)):
             take("tie_single_%d" % attempts, samples)
+
+    # the same with two ones, whose code keeps bit 2 of the product
+    attempts = 0
+    wanted = ["tie_double_even", "tie_double_odd"]
+    while any(found[kind] < required[kind] for kind in wanted) and attempts < 20000:
+        attempts += 1
+        samples = single_tie_tile(rng, streams, ones=2)
+        if samples is None:
+            continue
+        kinds = double_tie_kinds(model.trace_tile(samples, streams))
+        if any(found[kind] < required[kind] for kind in kinds):
+            take("tie_double_%d" % attempts, samples)
 
     missing = [kind for kind, least in required.items() if found[kind] < least]
     if missing:

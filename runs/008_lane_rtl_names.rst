@@ -80,6 +80,39 @@ The synthesized lane has 29,589 cells (5,921.1 um2) against 29,859
 lane's bench passes (workload and content), with line coverage 97.70% and
 branch coverage 96.70%.
 
+Mutants
+-------
+
+The RTL change moved one mutant of the slope writer. The draw that run 007
+caught as bit 1 of the product now falls on bit 2, since bit 0 is no longer
+stored. Bit 2 reaches a code only in a 4/3-weighted plane with two or three
+ones, whose code then falls by one, and that changes the allocation only at
+a tie with an equal code whose lowest bit comes from another bit of the
+product. The corner set now holds such a tile (kind ``tie_double``): the two
+chroma level-2 streams, with four ones in plane p in one and two ones in
+plane p + 1, its top, in the other, both codes with E = 2p + 10. The two
+planes of a slope word take separate paths through the writer, so the
+generator asks for a tie in a plane of each parity. Tiles 21 and 22 already
+give the even one, tile 23 is added for the odd one, and the earlier tiles
+are unchanged.
+
+::
+
+   BENCH FAIL cycle 6740: corner tile 23 beat 0: expected 00000000101165836753886554891011 got 00000000101065856753886554891011
+
+=====================  ==============  =====================  =====================
+figure                 run 007         new RTL, old vectors   new RTL, new vectors
+=====================  ==============  =====================  =====================
+lane mutants           26 of 30        25 of 30, 83.3%        26 of 30, 86.7%
+lane control mutants   18 of 20        18 of 20, 90%          18 of 20, 90%
+=====================  ==============  =====================  =====================
+
+The survivors are those of run 007 under new numbers: the bank write enable
+(13), three in the uniform drop (19, 24, 26) and the control survivors
+``out_last`` (94) and ``low_offset`` (96). Both mutant runs used
+``--only mutants``, on three threads (490 s) and two (709 s). The bench of
+the top passes with the new tile, and the top's mutants were not rerun.
+
 Not run here: placement, routing and timing of the changed lane, whose
 allocator loop is its tightest path, and the rest of a sign-off run. The
 next lane run makes them.

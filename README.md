@@ -39,6 +39,9 @@ The lane fixes of `30adcf9` (SRAM gap, slew margin, `scan_out` buffer) and
 the reorder fix of `46f6540` follow from these runs and have not been
 routed. The sign-off figures of both runs are recorded in
 `runs/signoff.csv`.
+The lane's RTL has since lost the 104 register bits that synthesis proves
+constant, with the same behaviour at every port, and the corner set gained a
+tile whose allocation turns on a tie with two ones in a 4/3-weighted plane.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -94,11 +97,13 @@ Open, each in `signoff/pending` with its figure:
   state encoding, and the lane's RTL no longer holds the 104 register bits
   that synthesis proved constant. The comparison passes on a netlist
   synthesized that way, and the lane has not been rebuilt with it;
-- the lane's mutants: 26 of 30 with the content run added (run 007). Three
-  sit in the uniform drop, which no input reaches at `STREAMS` = 12, one is a
-  write enable held at 1 on a bank that the transform fully rewrites, and
-  two control survivors (`out_last`, which the spine leaves unconnected, and
-  a one-cycle delay in the transform) remain;
+- the lane's mutants: 26 of 30 and 18 of 20 in control on the changed RTL,
+  with the content run and its tie tiles (mutants only), not yet repeated by
+  a full run. Three survivors sit in the uniform drop, which no input
+  reaches at `STREAMS` = 12, one is a write enable held at 1 on a bank that
+  the transform fully rewrites, and two are control survivors (`out_last`,
+  which the spine leaves unconnected, and a one-cycle delay in the
+  transform);
 - the spine takes 1,708 hold buffers after its tree (run 006);
 - the next run of both levels, with the fixes above and the frozen RTL,
   which keeps the four lane reset flops apart, has not been made. `make
