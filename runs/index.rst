@@ -12,6 +12,7 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 006    top with balanced lanes              GDS, sign-off   +37.3      0         -16.5 ps  0         0      335.29 x 275.40 um
 007    lane bench against mutants           bench, mutants  --         --        --        --        --     --
 008    lane RTL comparison, names kept      synthesis       not timed  --        --        --        --     5,921 um2
+009    top static drop, grid sized          drop analysis   --         --        --        --        --     --
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are

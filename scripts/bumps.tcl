@@ -1,10 +1,5 @@
 # Writes the top's supply source points for sign-off's static drop analysis.
 #
-# Bumps stand on a 43.2 um lattice over the M9 strap pairs, VDD and VSS in a
-# checkerboard, and the sensor has one bump of its own over its grid. Each
-# bump's 16 um pad feeds its net's M9 strap at points 2 um apart along the
-# strap, within the pad.
-#
 # Usage: BUMPS_ODB=top.odb BUMPS_OUT=signoff/fbc_encoder.bumps.toml openroad -exit scripts/bumps.tcl
 
 set pitch 43.2
@@ -13,31 +8,59 @@ set step 2.0
 
 read_db $::env(BUMPS_ODB)
 set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_right [ord::dbu_to_microns [$die xMax]]
+set die_top [ord::dbu_to_microns [$die yMax]]
 
-proc m9_straps {net} {
-  set straps {}
+proc straps {net layer} {
   set found [[ord::get_db_block] findNet $net]
   if {$found eq "NULL"} {
     error "bumps: no net $net"
   }
+  set straps {}
   foreach swire [$found getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+        continue
       }
+      lappend straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
   if {![llength $straps]} {
-    error "bumps: $net has no M9 strap"
+    error "bumps: $net has no $layer strap"
   }
   return $straps
 }
 
-proc pad_points {straps center_x center_y pad step} {
-  # points on the straps under a pad, along each strap's centre line
+proc nearest_crossing {vertical horizontal x y reach pad} {
+  # the crossing nearest to (x, y) whose straps both run the pad's whole length
+  set best {}
+  foreach strap9 $vertical {
+    lassign $strap9 x0 y0 x1 y1
+    set cx [expr {($x0 + $x1) / 2.0}]
+    if {abs($cx - $x) > $reach} {
+      continue
+    }
+    foreach strap8 $horizontal {
+      lassign $strap8 u0 v0 u1 v1
+      set cy [expr {($v0 + $v1) / 2.0}]
+      if {abs($cy - $y) > $reach || $cx - $pad / 2.0 < $u0 || $cx + $pad / 2.0 > $u1
+          || $cy - $pad / 2.0 < $y0 || $cy + $pad / 2.0 > $y1} {
+        continue
+      }
+      set distance [expr {hypot($cx - $x, $cy - $y)}]
+      if {$best eq {} || $distance < [lindex $best 2]} {
+        set best [list $cx $cy $distance]
+      }
+    }
+  }
+  return $best
+}
+
+proc pad_points {vertical center_x center_y pad step} {
   set points {}
-  foreach strap $straps {
+  foreach strap $vertical {
     lassign $strap x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2.0}]
     if {abs($x - $center_x) > $pad / 2.0} {
@@ -53,35 +76,39 @@ proc pad_points {straps center_x center_y pad step} {
 }
 
 # core bumps
-set straps(VDD) [m9_straps VDD]
-set straps(VSS) [m9_straps VSS]
-set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set columns {}
-foreach strap $straps(VDD) {
-  lappend columns [expr {([lindex $strap 0] + [lindex $strap 2]) / 2.0 - 1.0}]
+# Each bump is centred on a crossing of its own net's M8 and M9 straps, so
+# that the pad's source points include that crossing's via array. A pad that
+# misses its via by even 0.1 um is joined to the grid only through the M9
+# strap to the next crossing in sign-off's solver. A pad stands only where
+# both straps run its whole length, which keeps it off the die edge, the
+# notch and the hole over the sensor.
+foreach net {VDD VSS} {
+  set vertical($net) [straps $net M9]
+  set horizontal($net) [straps $net M8]
+  set points($net) {}
+  set bumps($net) 0
 }
-set columns [lsort -real -unique $columns]
-set points(VDD) {}
-set points(VSS) {}
-set bumps(VDD) 0
-set bumps(VSS) 0
-set column_index 0
-foreach x $columns {
-  set row_index 0
-  for {set y [expr {$pitch / 2}]} {$y < $die_height} {set y [expr {$y + $pitch}]} {
-    set net [expr {($column_index + $row_index) % 2 ? "VSS" : "VDD"}]
-    set found [pad_points $straps($net) $x $y $pad $step]
-    if {[llength $found]} {
-      lappend points($net) {*}$found
+set core [$block getCoreArea]
+set origin_x [expr {[ord::dbu_to_microns [$core xMin]] + $pitch / 4.0}]
+set origin_y [expr {[ord::dbu_to_microns [$core yMin]] + $pitch / 4.0}]
+set column 0
+for {set x $origin_x} {$x < $die_right} {set x [expr {$x + $pitch}]} {
+  set row 0
+  for {set y $origin_y} {$y < $die_top} {set y [expr {$y + $pitch}]} {
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set crossing [nearest_crossing $vertical($net) $horizontal($net) $x $y [expr {$pitch / 4.0}] $pad]
+    if {[llength $crossing]} {
+      lassign $crossing center_x center_y
+      lappend points($net) {*}[pad_points $vertical($net) $center_x $center_y $pad $step]
       incr bumps($net)
     }
-    incr row_index
+    incr row
   }
-  incr column_index
+  incr column
 }
 
 # sensor bump, centred on its own grid
-set sensor_straps [m9_straps VDD_SENSOR]
+set sensor_straps [straps VDD_SENSOR M9]
 set xs {}
 set ys {}
 foreach strap $sensor_straps {

@@ -17,15 +17,31 @@ foreach layer {M6 M7 M8 M9} {
     [expr {[$sensor xMax] + $halo}] [expr {[$sensor yMax] + $halo}]]
 }
 
+# M7 over the lane centres
+# Sign-off feeds a hardened block's supply pin at the middle of each pin
+# shape, so a lane's whole current enters its M6 pins on the lane's centre
+# line. The M7 pitch is stretched from 21.6 um so that a VDD and VSS strap
+# pair runs over that line in both lane columns.
+set core [$block getCoreArea]
+set lane [[$block findInst u_lane_0] getBBox]
+set left_centre [expr {([$lane xMin] + [$lane xMax]) / 2.0}]
+set lane [[$block findInst u_lane_2] getBBox]
+set right_centre [expr {([$lane xMin] + [$lane xMax]) / 2.0}]
+set span [expr {$right_centre - $left_centre}]
+set m7_pitch [expr {round($span / round($span / [ord::microns_to_dbu 21.6]))}]
+set m7_pair [ord::microns_to_dbu [expr {0.544 + 0.096 + 0.544}]]
+set m7_offset [expr {round($left_centre - $m7_pair / 2.0 - [$core xMin]) % $m7_pitch}]
+
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 10.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 \
+  -pitch [ord::dbu_to_microns $m7_pitch] -offset [ord::dbu_to_microns $m7_offset]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 10.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 7.2 -offset 3.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
