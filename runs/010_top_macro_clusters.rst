@@ -51,3 +51,9 @@ The flow's SDC declared no hold requirement on the chain inputs, so repair
 never saw this path. The flow now gives them the minimum input delays of
 shift mode, where the flow reads -16 ps before repair. The ``func`` hold at
 FF passes by 0.1 ps, which leaves no margin for flat timing.
+
+Flat timing of run 010 with the lane of run 005, on sign-off's parasitics
+and with no allowed loads, agrees with the top's own figures: ``func``
+passes (setup +5.6 ps at slow, hold +0.1 ps at fast), and ``scan_shift``
+misses hold at ``scan_in[9]`` only (-10.9 ps fast, -9.0 ps slow). The shift
+simulation of the routed top passes all ten chains, chain 9 included.
