@@ -25,6 +25,7 @@ bench:
 -include flow/lane/lane.mk
 -include flow/lane/views.mk
 -include flow/top/top.mk
+-include flow/top/eco.mk
 
 # continuous integration: the function checks and the flow side by side
 # The flow runs the ORFS makefile, which is not safe under a job server, so
@@ -68,7 +69,7 @@ PROJECT_CHECKS  = lane-check top-check top-bumps-check check-x check-slvt check-
 signoff-build:
 	$(MAKE) lane-final
 	$(MAKE) lane-release LANE_VIEW_SOURCE=6_final
-	$(MAKE) top-final
+	$(MAKE) top-eco-gds
 
 signoff: signoff-build
 	@failed=""; \

@@ -14,7 +14,7 @@ check-x:
 	cd $(CHECKS_ROOT) && scripts/xcheck.sh
 
 SLVT_LANE_ODB ?= build/lane/results/asap7/fbc_lane/base/6_final.odb
-SLVT_TOP_ODB  ?= build/top/results/asap7/fbc_encoder/base/6_final.odb
+SLVT_TOP_ODB  ?= build/top/eco/7_eco.odb
 
 check-slvt:
 	cd $(CHECKS_ROOT) && LANE_ODB=$(SLVT_LANE_ODB) TOP_ODB=$(SLVT_TOP_ODB) \

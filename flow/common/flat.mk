@@ -1,7 +1,7 @@
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLAT_FLOW_HOME ?= /opt/orfs/flow
 
-TOP_NETLIST  ?= build/top/results/asap7/fbc_encoder/base/6_final.v
+TOP_NETLIST  ?= build/top/eco/7_eco.v
 # the lane as released to the top
 LANE_NETLIST ?= build/lane_release/fbc_lane.v
 

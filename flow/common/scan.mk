@@ -4,7 +4,7 @@ PYTHON    ?= python3
 
 LANE_NETLIST       ?= build/lane/results/asap7/fbc_lane/base/6_final.v
 LANE_CHAINS_REPORT ?= build/lane/reports/asap7/fbc_lane/base/scan_chains.rpt
-TOP_NETLIST        ?= build/top/results/asap7/fbc_encoder/base/6_final.v
+TOP_NETLIST        ?= build/top/eco/7_eco.v
 TOP_CHAINS_REPORT  ?= build/top/reports/asap7/fbc_encoder/base/scan_chains.rpt
 
 # A netlist may also be given as an OpenROAD database (.odb).
