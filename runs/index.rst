@@ -15,6 +15,7 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 009    top static drop, grid sized          drop analysis   --         --        --        --        --     --
 010    top, local clock-gate clusters       GDS, sign-off   +25.2      0         +0.1 ps   0         0      335.29 x 275.40 um
 011    lane, names kept, scan_en tree       GDS, sign-off   +85.2      0         -0.6 ps   0         0      4,993 um2 of cells
+012    top with the resized grid            GDS, sign-off   +29.3      0         -6.5 ps   0         0      335.29 x 275.40 um
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are

@@ -11,103 +11,87 @@ block has 21 macros: five SRAMs in each lane and the sensor.
 
 ![fbc_encoder after routing](doc/images/fbc_encoder_routed.png)
 
-The picture shows the routed top of run 006: the four lanes as mirrored
+The picture shows the routed top of run 012: the four lanes as mirrored
 pairs, the spine between them with the sensor and its keep-out in the
 middle, the M7 to M9 grid, and the notch at the upper right that belongs to
-the memory controller. The routed lane of run 005 is below, with its five
-SRAMs (the tile SRAM and both coefficient banks stacked in the west column,
-the two slope banks at the north-east corner).
+the memory controller. The routed lane of run 011 is below, with its five
+SRAMs (the tile SRAM and both coefficient banks stacked in the west column
+with four rows between them, the two slope banks at the north-east corner).
 
 ![fbc_lane after routing](doc/images/fbc_lane_routed.png)
 
 ## Status
 
-Both levels have been through the whole flow to GDS and through a full
-`signoff run` (lane: run 005, top: run 006), and flat timing across both
-levels has a figure. Neither level is signed off: the lane's run ends in
-`SIGNOFF FAIL` on four checks and the top's on ten (the lane's verdict
-among them). Every miss is listed in `signoff/pending` with its figure and
-cause.
+Neither level is signed off. The lane's last run (011) and the top's
+(012) were routed to GDS with 0 router markers and taken through
+`signoff run`. The lane passes every check but one hold path at FF
+(-0.6 ps) and the record. The top passes every check that has finished
+but hold, at 8 endpoints in `func` (worst -6.5 ps at FF) and 10 in
+`scan_shift` (-11.4 ps, from `scan_in[9]`). The hold ECO stage that clears
+such endpoints on the routed database is committed and part of `make
+signoff`, and has not finished a route yet. Every miss is listed in
+`signoff/pending` with its figure and cause.
 
-The RTL is frozen at commit `6d354d3`. Runs 005 and 006 used the RTL as it
-stood from commit `7fa8bd6` until then, which for the lane is the frozen
-RTL; the frozen spine keeps its four lane reset flops apart, which run 006's
-netlist does not. Run 005 used the lane flow of commit `54c9b63`. Run 006
-used the top flow of commit `171f60d` with the stitch of `30adcf9` less its
-`scan_out` buffer, and its GDS was merged with the setting of `557930b`.
-The lane fixes of `30adcf9` (SRAM gap, slew margin, `scan_out` buffer) and
-the reorder fix of `46f6540` follow from these runs and have not been
-routed. The sign-off figures of both runs are recorded in
-`runs/signoff.csv`.
-The lane's RTL has since lost the 104 register bits that synthesis proves
-constant, with the same behaviour at every port, and the corner set gained a
-tile whose allocation turns on a tie with two ones in a 4/3-weighted plane.
+The figures below come from these commits. Run 011 (lane) used `87d86c9`
+for the lane, whose RTL and lane flow are unchanged since. Run 012 (top)
+used the top flow of `0019441` with the lane release of run 005, so the
+lanes in it are of the frozen RTL, not of the changed one. Run 010 (top)
+used `e55ffa7` with the grid of run 006. The top's flow SDC changed after
+both top runs (`f7b385d`, hold on the chain inputs), and the hold ECO stage
+came with `70065c2`. No clean `make signoff` has been run from a single
+commit, and `runs/signoff.csv` still holds the figures of runs 005 and 006.
+
+The RTL was frozen at `6d354d3`. The lane's RTL changed once after that,
+in `87d86c9`: the 104 register bits that synthesis proves constant were
+removed, with the comparison report of run 005 as the reason (run 008),
+and the port behaviour is unchanged.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| tile interval (throughput) | at most 64 `clk` cycles | 64.00 | sign-off bench, runs 005 and 006 |
-| core clock, lane | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +58.7 ps setup at SS | sign-off, run 005 |
-| core clock, top | as above | +37.3 ps setup at SS (`pclk` +221.2 ps) | sign-off, run 006 |
-| hold | 10 ps uncertainty, every corner | lane +2.6 ps at FF; top -16.5 ps at FF in `func`, -27.4 ps in `scan_shift` (five items) | sign-off, runs 005 and 006 |
-| flat timing | both levels together | setup +9.9 ps at slow (an AXI input to a clock gate), hold -16.5 ps at fast on four endpoints in `func`; every path through a lane boundary has at least +209 ps of setup | `make flat-timing`, runs 005 and 006 |
-| APB clock | 200 MHz, 150 ps uncertainty | +221.2 ps setup at SS | sign-off, run 006 |
-| port budgets | pixel 500 ps, AXI 610 ps, APB 2.0 ns, lane 390 ps | in the SDCs, held by sign-off | runs 005 and 006 |
-| routing | no overflow, no marker | lane 0 overflow, 2 markers; top 0 overflow, 0 markers | runs 005 and 006 |
-| DRC and LVS | no class of error beyond a stock block's | lane DRC 0, LVS pass; top DRC 0 beyond the stock classes, LVS fails one of seven items (the open of chain 9) | sign-off, runs 005 and 006 |
-| lane utilization | 54% | 56.6% after routing (53.6% at placement, run 002) | sign-off, run 005 |
-| channels between lanes | at most 10 um | 5.4 um | floorplan check, run 006 |
-| SLVT share | at most 28% of cells, each level and overall | 0% at both levels (SLVT not used) | `make check-slvt`, runs 005 and 006 |
-| static IR drop | 3% a rail, lane 1% and top 2% | lane 0.29%; top VDD 5.0%, VSS 13.1%, VDD_SENSOR 0.10% with the bump sources, so the sum is over 3% (`make check-ir` not run) | sign-off, runs 005 and 006 |
-| SRAM power | 4 mW per 128x64, 3 mW per 256x32 | 2.55 to 2.56 mW each (kit's abstract views) | `make check-sram-power`, run 005 |
-| power | | lane 19.6 mW, top 83.4 mW in all, of which the spine's cells 3.7 mW and the sensor 1.5 mW (workload, TT) | sign-off, runs 005 and 006 |
-| lane cells | 29,854 planned (the requirements estimated 24,000) | 29,854 after synthesis, 31,891 placed | sign-off, run 005 |
-| top cells | about 12,500 | 11,623 after synthesis (run 003); 15,010 placed in run 006, with 1,708 hold buffers | sign-off, run 006 |
-| scan | ten chains, none ending on a synchronizer's first stage | lane 2 x 3,214 and top chains 0 to 8 shift through; run 006's chain 9 is cut, and passes on its placement with the fixed reorder | `make scan-shift-lane`, `scan-shift-top` |
-| RTL coverage | 90% lines and branches | top 98.5% and 97.6%; lane 97.7% and 95.9% | sign-off coverage, in CI |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30, control 17 of 20, in run 006 and in CI; lane 26 of 30 (86.7%), control 90% (run 007; 80% in run 005) | sign-off mutants |
+| tile interval (throughput) | at most 64 `clk` cycles | 64.00 | sign-off bench, runs 011 and 012 |
+| core clock, lane | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +85.2 ps setup at SS | sign-off, run 011 |
+| core clock, top | as above | +29.3 ps setup at SS | sign-off, run 012 |
+| hold | 10 ps uncertainty, every corner | lane -0.6 ps at FF (one path); top -6.5 ps at FF in `func` (8 endpoints), -11.4 ps in `scan_shift` | sign-off, runs 011 and 012 |
+| flat timing | both levels together | run 010 with the lane of run 005: `func` setup +5.6 ps, hold +0.1 ps; `scan_shift` hold -10.9 ps at `scan_in[9]` only | `make flat-timing`, run 010 |
+| APB clock | 200 MHz, 150 ps uncertainty | +239.9 ps setup at SS | sign-off, run 012 |
+| port budgets | pixel 500 ps, AXI 610 ps, APB 2.0 ns, lane 390 ps | in the SDCs, held by sign-off | runs 011 and 012 |
+| routing | no overflow, no marker | 0 overflow and 0 markers at both levels | runs 011 and 012 |
+| DRC and LVS | no class of error beyond a stock block's | lane DRC 0, LVS pass; top TOP_DRC, LVS pass | sign-off, runs 011 and 012 |
+| die area | lane at most 12,600 um2, top at most 92,400 um2 | lane 12,548 um2, top 92,338 um2 | sign-off, runs 011 and 012 |
+| lane utilization | 54% | 53.6% at placement (run 002); 4,993 um2 of cells in 12,055 um2 of core after routing | sign-off, run 011 |
+| channels between lanes | at most 10 um | 5.4 um | floorplan check, run 012 |
+| SLVT share | at most 28% of cells, each level and overall | 0% at both levels (SLVT not used) | `make check-slvt`, runs 011 and 012 |
+| static IR drop | 3% a rail, lane 1% and top 2% | lane 0.33%; top VDD 1.41%, VSS 1.81%, VDD_SENSOR 0.10%, with the bump sources | sign-off, runs 011 and 012 |
+| SRAM power | 4 mW per 128x64, 3 mW per 256x32 | 2.55 to 2.56 mW each (kit's abstract views) | `make check-sram-power`, run 011 |
+| power | | lane 19.56 mW, top 83.4 mW in all (workload, TT) | sign-off, runs 011 and 012 |
+| lane cells | 29,854 planned (the requirements estimated 24,000) | 29,589 after synthesis, 31,578 placed with 1,306 hold buffers | sign-off, run 011 |
+| top cells | about 12,500 | 11,552 after synthesis; 15,764 placed in run 012 | sign-off, run 012 |
+| scan | ten chains, none ending on a synchronizer's first stage | lane 2 x 3,214 (run 005); all ten chains of the routed top of run 010 shift through | `make scan-shift-lane`, `scan-shift-top` |
+| RTL coverage | 90% lines and branches | top 98.5% and 97.6%; lane 97.7% and 96.7% | sign-off coverage, in CI |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 26 of 30 (86.7%), control 90% (run 011); top TOP_MUTANTS | sign-off mutants |
 
 ## Closed and open
 
 Closed: the specification with the review table, the bit-exact reference
-model and its vectors, the RTL of the lane and the spine (frozen), the
-testbench (eleven runs, all passing, coverage in CI), constraints for
-`func` and `scan_shift` at both levels, both flows to GDS with scan chains,
-clock trees and balanced lanes, full sign-off runs of both levels, flat
-timing, the scan shift simulation and the project's own checks, each shown
-failing on a broken input in CI.
+model and its vectors, the RTL of the lane and the spine, the testbench
+(eleven runs, all passing, coverage in CI), constraints for `func` and
+`scan_shift` at both levels, both flows to GDS with scan chains, clock
+trees and balanced lanes, full sign-off runs of both levels, flat timing,
+the scan shift simulation and the project's own checks, each shown failing
+on a broken input in CI. Since the first pass: the lane's RTL comparison
+(run 008), the lane's router markers and `scan_en` slews (run 011), the
+top's static drop (runs 009 and 012), the cut chain 9, the unbuffered
+`scan_out[9]`, the lane abstract in the top's database and the crossing of
+`answer_q` (run 010), and the locked outline.
 
 Open, each in `signoff/pending` with its figure:
-- top static drop: VDD 5.0% and VSS 13.1% against 2%, worst at the lanes'
-  own supply nodes; VSS is far worse than VDD with equal via counts over
-  the lanes, and the cause has not been found (run 006);
-- top hold: five items, worst -27.4 ps in `scan_shift` and -16.5 ps in
-  `func` at FF, on shift steps into flops behind clock gates whose leaf
-  buffer drives 50 fF (run 006);
-- run 006's chain 9 is cut: the reorder freed its head net when the first
-  flop kept its place, so that flop's SI is left floating. The scan shift
-  simulation of the routed top found it; the reorder is fixed, not rerun;
-- the lane's two router markers at the abutted SRAMs, its 49 slews on the
-  `scan_en` tree, and its unbuffered `scan_out` ports (run 005). The
-  floorplan, the repair margin and the stitch are fixed for the next run,
-  which has not been routed;
-- the lane's RTL comparison (run 005): synthesis packed unpacked arrays
-  into wide words and recoded the allocator's state machine, so register
-  names meant other bits in the netlist and 522 registers were reported as
-  differing. The lane flow now maps arrays element by element and keeps the
-  state encoding, and the lane's RTL no longer holds the 104 register bits
-  that synthesis proved constant. The comparison passes on a netlist
-  synthesized that way, and the lane has not been rebuilt with it;
-- the lane's mutants: 26 of 30 and 18 of 20 in control on the changed RTL,
-  with the content run and its tie tiles (mutants only), not yet repeated by
-  a full run. Three survivors sit in the uniform drop, which no input
-  reaches at `STREAMS` = 12, one is a write enable held at 1 on a bank that
-  the transform fully rewrites, and two are control survivors (`out_last`,
-  which the spine leaves unconnected, and a one-cycle delay in the
-  transform);
-- the spine takes 1,708 hold buffers after its tree (run 006);
-- the next run of both levels, with the fixes above and the frozen RTL,
-  which keeps the four lane reset flops apart, has not been made. `make
-  signoff` from this commit would make it.
+- hold at both levels: the lane's one path into the tile SRAM (-0.6 ps)
+  and the top's input and chain paths (-6.5 ps and -11.4 ps at FF). The
+  top's hold ECO stage added 277 delay buffers on run 012 and ECO_STATE;
+- a lane run of the changed RTL has not been released to the top, so the
+  top and flat timing have not been run with it;
+- the record check: only a clean `make signoff` run is recorded;
+- the spine takes 1,839 hold buffers after its tree (run 010).
 
 ## Use
 
@@ -121,7 +105,9 @@ levels' `signoff --early`, the lane's views and the top's synthesis.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff` on each and then the project's own scripts, and fails if any of
 them failed. It takes about five hours on this machine, most of it in the
-lane's detailed routing. `SIGNOFF_RECORD=--record` writes the figures to
+lane's detailed routing. The lane and the top have their own build
+folders, and the top works from the last lane release, so that both can be
+run side by side. `SIGNOFF_RECORD=--record` writes the figures to
 `runs/signoff.csv`.
 
 | command | result |
@@ -132,6 +118,8 @@ lane's detailed routing. `SIGNOFF_RECORD=--record` writes the figures to
 | `make lane-place`, `make lane-check` | the lane through placement, and its floorplan and scan check |
 | `make lane-final`, `make top-final` | each level to GDS |
 | `make lane-views LANE_VIEW_SOURCE=6_final` | the lane's abstract and timing views, one corner per session |
+| `make lane-release LANE_VIEW_SOURCE=6_final` | the routed lane's views, GDS and netlist in `build/lane_release`, which the top reads |
+| `make top-eco`, `make top-eco-gds` | the hold ECO on the routed top, and its GDS |
 | `make top-place`, `make top-check` | the top through placement, and its floorplan check |
 | `make top-bumps`, `make top-bumps-check` | the supply source points under the bumps, and their check against the floorplan |
 | `make flat-timing` | both levels timed together with each lane instance's parasitics |
