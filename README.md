@@ -13,8 +13,8 @@ block has 21 macros: five SRAMs in each lane and the sensor.
 
 The picture shows the routed top of run 012: the four lanes as mirrored
 pairs, the spine between them with the sensor and its keep-out in the
-middle, the M7 to M9 grid, and the notch at the upper right that belongs to
-the memory controller. The routed lane of run 011 is below, with its five
+middle, and the notch at the upper right that belongs to the memory
+controller. The routed lane of run 011 is below, with its five
 SRAMs (the tile SRAM and both coefficient banks stacked in the west column
 with four rows between them, the two slope banks at the north-east corner).
 
