@@ -573,7 +573,9 @@ changes clock and none needs a lockup latch. Chains are stitched by location
 after global placement. Once the clock tree exists, each chain keeps its
 flops and its ends but is walked leaf by leaf, so that only the steps from
 one leaf to the next see clock skew and need hold buffers. No chain ends on
-a synchronizer's first stage. Clock gates are ASAP7 ICG cells behind ``fbc_clock_gate``, with
+a synchronizer's first stage. ``scan_en`` is buffered as a tree of its own
+after the clock tree, at most 16 sinks to a leaf buffer and 8 buffers to a
+node, each sized for its routed load. Clock gates are ASAP7 ICG cells behind ``fbc_clock_gate``, with
 their test enable tied to ``scan_en``. In the RTL ``scan_out`` is 0, and the
 chains exist only in the netlist.
 
@@ -746,19 +748,26 @@ Top power grid
 ~~~~~~~~~~~~~~
 
 The top grid has M1 and M2 rails under the spine's cells, M5 and M6 straps
-at 10.8 um, M7 straps at 21.6 um and M8 and M9 straps 1.6 um wide at
-43.2 um. The lanes are joined from the M7 straps onto their M6 supply pins.
-No core strap runs over the sensor or its halo. The sensor has its own grid
-on M7 to M9 for ``VDD_SENSOR`` and ``VSS``, with its own pin on M9, and its
-ground joins the core grid at a single point. ``VDD_SENSOR`` is never joined
-to ``VDD``.
+at 10.8 um, M7 straps 0.544 um wide at about 21.2 um, M8 straps 1.6 um wide
+at 10.8 um and M9 straps 1.6 um wide at 7.2 um for each net. The M7 pitch
+follows the placed lanes, so that a ``VDD`` and ``VSS`` pair runs over the
+centre line of both lane columns, because the lanes are joined from the M7
+straps onto their M6 supply pins and sign-off feeds a hardened block at the
+middle of each pin. No core strap runs over the sensor or its halo. The
+sensor has its own grid on M7 to M9 for ``VDD_SENSOR`` and ``VSS``, with its
+own pin on M9, and its ground joins the core grid at a single point, by the
+shortest tie that keeps 0.4 um from every other M8 shape. ``VDD_SENSOR`` is
+never joined to ``VDD``.
 
 The static drop of 3% on each rail is shared as 1% inside a lane and 2% at
-the top, because the two add. The supplies are fed at source points under
-each bump's pad. Bumps stand on a 43.2 um lattice over the M9 strap pairs,
-``VDD`` and ``VSS`` in a checkerboard (21 bumps each), and the sensor has
-one bump over its own grid. Each 16 um pad feeds its net's M9 strap at
-points 2 um apart along the strap.
+the top, because the two add. At 0.7 V the top's share is 14 mV for a load
+of about 117 mA. The supplies are fed at source points under each bump's
+pad. Bumps stand on a 43.2 um lattice, ``VDD`` and ``VSS`` in a
+checkerboard, each centred on a crossing of its own net's M8 and M9 straps,
+and only where both straps run the pad's length (23 ``VDD`` and 21 ``VSS``
+bumps). The sensor has one bump over its own grid. Each 16 um pad feeds its
+net's M9 straps at points 2 um apart, so its middle point sits on the
+crossing's via array.
 
 Clock tree
 ~~~~~~~~~~
@@ -770,8 +779,15 @@ by its view's insertion delay but estimates the wire to the lane's pin with
 its own model, so after the tree each lane's clock pin gets clock buffers
 in front of it until the pin's arrival plus the mean of the view's minimum
 and maximum clock tree path reaches the mean arrival of the spine registers
-on the lane's ports, at the slow corner. SRAM clock pins hang on the register
-tree rather than on a separate macro tree, so that an SRAM is not clocked
+on the lane's ports, at the slow corner. The lanes' clock pins and the
+clock gates are macro sinks to the tree builder, and are grouped within
+40 um, so that no gate hangs far from its leaf buffer. SRAM clock pins hang
+on the register tree rather than on a separate macro tree, so that an SRAM is not clocked
 ahead of the registers that feed it. The port budgets count from the mean
 clock arrival at the registers, so the constraints are read again after the
 tree is built and before timing repair.
+
+Hold that sign-off still finds after routing is repaired by an ECO on the
+routed top. It reads sign-off's parasitics and both modes' constraints at
+every corner, adds delay buffers for a margin of 10 ps, places only them,
+and reroutes their nets and those of their neighbours.
