@@ -51,3 +51,28 @@ since, in ``f7b385d``).
 The hold ECO stage, run on this database with sign-off's parasitics and
 both modes' constraints at every corner, added 277 delay buffers for a
 margin of 10 ps and rerouted 1,237 nets.
+
+Flat timing of run 012 with the lane of run 005 (sign-off's parasitics, no
+allowed loads) fails where run 010's passed:
+
+::
+
+          mode      corner   setup WNS   setup TNS  setup ends    hold WNS    hold TNS   hold ends
+          func        slow        -3.7        -3.7           1        14.4         0.0           0
+          func        fast       210.6         0.0           0       -11.3      -917.2         275
+    scan_shift        slow       864.9         0.0           0       -10.7       -10.7           1
+    scan_shift        fast       988.7         0.0           0       -11.4      -928.6         276
+
+The 275 hold misses at fast are the lanes' inputs, from the spine's port
+registers into each lane's intake registers. The lane's constraints take
+these inputs at its own mean clock arrival with no hold margin, and the
+balance after the tree aligns each lane with the spine registers on its
+ports at the slow corner only. At fast, each lane's registers come 30 to
+47 ps after the spine's registers at its ports, and the lanes' timing views
+do not show the difference, so the top's own check passes these paths.
+Run 010 had +2.4 to +13.6 ps there, so the margin was never there. The
+lane's own hold margin at its inputs, or a balance that holds at the fast
+corner too, is the next fix. The setup miss is ``m_axi_awready`` into the
+write master, whose budget flat timing counts from the mean arrival of all
+``clk`` registers, lanes included. The shift simulation of the routed top
+passes all ten chains.
