@@ -50,3 +50,9 @@ global route had left at least its 8 ps margin there on estimated wires.
 The record check fails because the figures differ from run 005's in
 runs/signoff.csv, and this run was not recorded, since it is not the clean
 ``make signoff`` run. The six mutants that survive are those of run 007.
+
+The shift simulation of the routed lane passes both chains (2 x 3,210
+flops). Its first attempt read the released lane of run 005 against run
+011's chain report and failed on the length (3,214 against 3,210), because
+the flat timing's name for the released netlist had taken over the lane's
+own in the make files. The flat timing now names the release apart.

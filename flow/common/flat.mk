@@ -3,7 +3,7 @@ FLAT_FLOW_HOME ?= /opt/orfs/flow
 
 TOP_NETLIST  ?= build/top/eco/7_eco.v
 # the lane as released to the top
-LANE_NETLIST ?= build/lane_release/fbc_lane.v
+RELEASE_NETLIST ?= build/lane_release/fbc_lane.v
 
 # Sign-off's own extraction is taken where it exists, since that is what
 # sign-off timed. ASAP7 has one RC set, so one SPEF serves both corners.
@@ -22,7 +22,7 @@ FLAT_ALLOW_LOADS ?=
 
 flat-timing:
 	cd $(FLAT_ROOT) && FLAT_ALLOW_LOADS='$(FLAT_ALLOW_LOADS)' $(PYTHON) scripts/flat_timing.py \
-	  --top-netlist $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST) \
+	  --top-netlist $(TOP_NETLIST) --lane-netlist $(RELEASE_NETLIST) \
 	  --top-spef $(TOP_SPEF) --lane-spef $(LANE_SPEF) \
 	  --platform $(FLAT_FLOW_HOME)/platforms/asap7 --out $(FLAT_DIR) \
 	  --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' --jobs $(FLAT_JOBS) \

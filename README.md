@@ -25,9 +25,10 @@ with four rows between them, the two slope banks at the north-east corner).
 Neither level is signed off. The lane's last run (011) and the top's
 (012) were routed to GDS with 0 router markers and taken through
 `signoff run`. The lane passes every check but one hold path at FF
-(-0.6 ps) and the record. The top passes every check that has finished
-but hold, at 8 endpoints in `func` (worst -6.5 ps at FF) and 10 in
-`scan_shift` (-11.4 ps, from `scan_in[9]`). The hold ECO stage that clears
+(-0.6 ps) and the record. The top passes every check but hold, at 8
+endpoints in `func` (worst -6.5 ps at FF) and 10 in `scan_shift` (-12.4 ps,
+from the chain inputs), and the level and record checks that follow from
+the lane and from the unrecorded run. The hold ECO stage that clears
 such endpoints on the routed database is committed and part of `make
 signoff`, and has not finished a route yet. Every miss is listed in
 `signoff/pending` with its figure and cause.
@@ -51,24 +52,24 @@ and the port behaviour is unchanged.
 | tile interval (throughput) | at most 64 `clk` cycles | 64.00 | sign-off bench, runs 011 and 012 |
 | core clock, lane | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +85.2 ps setup at SS | sign-off, run 011 |
 | core clock, top | as above | +29.3 ps setup at SS | sign-off, run 012 |
-| hold | 10 ps uncertainty, every corner | lane -0.6 ps at FF (one path); top -6.5 ps at FF in `func` (8 endpoints), -11.4 ps in `scan_shift` | sign-off, runs 011 and 012 |
-| flat timing | both levels together | run 010 with the lane of run 005: `func` setup +5.6 ps, hold +0.1 ps; `scan_shift` hold -10.9 ps at `scan_in[9]` only | `make flat-timing`, run 010 |
+| hold | 10 ps uncertainty, every corner | lane -0.6 ps at FF (one path); top -6.5 ps at FF in `func` (8 endpoints), -12.4 ps in `scan_shift` | sign-off, runs 011 and 012 |
+| flat timing | both levels together | run 012 with the lane of run 005: `func` setup -3.7 ps at slow, hold -11.3 ps at fast (275 lane inputs); run 010: `func` setup +5.6 ps, hold +0.1 ps | `make flat-timing`, runs 010 and 012 |
 | APB clock | 200 MHz, 150 ps uncertainty | +239.9 ps setup at SS | sign-off, run 012 |
 | port budgets | pixel 500 ps, AXI 610 ps, APB 2.0 ns, lane 390 ps | in the SDCs, held by sign-off | runs 011 and 012 |
 | routing | no overflow, no marker | 0 overflow and 0 markers at both levels | runs 011 and 012 |
-| DRC and LVS | no class of error beyond a stock block's | lane DRC 0, LVS pass; top TOP_DRC, LVS pass | sign-off, runs 011 and 012 |
+| DRC and LVS | no class of error beyond a stock block's | lane DRC 0, LVS pass; top DRC 0 beyond the stock classes (191 windows), LVS pass | sign-off, runs 011 and 012 |
 | die area | lane at most 12,600 um2, top at most 92,400 um2 | lane 12,548 um2, top 92,338 um2 | sign-off, runs 011 and 012 |
 | lane utilization | 54% | 53.6% at placement (run 002); 4,993 um2 of cells in 12,055 um2 of core after routing | sign-off, run 011 |
 | channels between lanes | at most 10 um | 5.4 um | floorplan check, run 012 |
 | SLVT share | at most 28% of cells, each level and overall | 0% at both levels (SLVT not used) | `make check-slvt`, runs 011 and 012 |
-| static IR drop | 3% a rail, lane 1% and top 2% | lane 0.33%; top VDD 1.41%, VSS 1.81%, VDD_SENSOR 0.10%, with the bump sources | sign-off, runs 011 and 012 |
+| static IR drop | 3% a rail, lane 1% and top 2% | lane 0.33%; top VDD 1.41%, VSS 1.81%, VDD_SENSOR 0.10%, with the bump sources; summed 1.74%, 2.06% and 0.10% | sign-off and `make check-ir`, runs 011 and 012 |
 | SRAM power | 4 mW per 128x64, 3 mW per 256x32 | 2.55 to 2.56 mW each (kit's abstract views) | `make check-sram-power`, run 011 |
 | power | | lane 19.56 mW, top 83.4 mW in all (workload, TT) | sign-off, runs 011 and 012 |
 | lane cells | 29,854 planned (the requirements estimated 24,000) | 29,589 after synthesis, 31,578 placed with 1,306 hold buffers | sign-off, run 011 |
 | top cells | about 12,500 | 11,552 after synthesis; 15,764 placed in run 012 | sign-off, run 012 |
-| scan | ten chains, none ending on a synchronizer's first stage | lane 2 x 3,214 (run 005); all ten chains of the routed top of run 010 shift through | `make scan-shift-lane`, `scan-shift-top` |
+| scan | ten chains, none ending on a synchronizer's first stage | lane 2 x 3,210 (run 011); all ten chains of the routed tops of runs 010 and 012 shift through | `make scan-shift-lane`, `scan-shift-top` |
 | RTL coverage | 90% lines and branches | top 98.5% and 97.6%; lane 97.7% and 96.7% | sign-off coverage, in CI |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 26 of 30 (86.7%), control 90% (run 011); top TOP_MUTANTS | sign-off mutants |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 26 of 30 (86.7%), control 90% (run 011); top 29 of 30, control 17 of 20 (run 012) | sign-off mutants |
 
 ## Closed and open
 
@@ -86,8 +87,15 @@ top's static drop (runs 009 and 012), the cut chain 9, the unbuffered
 
 Open, each in `signoff/pending` with its figure:
 - hold at both levels: the lane's one path into the tile SRAM (-0.6 ps)
-  and the top's input and chain paths (-6.5 ps and -11.4 ps at FF). The
-  top's hold ECO stage added 277 delay buffers on run 012 and ECO_STATE;
+  and the top's input and chain paths (-6.5 ps and -12.4 ps at FF). The
+  top's hold ECO stage added 277 delay buffers on run 012, but its detailed
+  route had not converged when the session ended (1,551 and then 467
+  markers, a restart on DRT-1231 at a flop's SE pin, then 2,004), so the
+  stage is committed and unproven;
+- flat timing of run 012: the lanes' inputs miss hold at fast by up to
+  11.3 ps (275 endpoints), because the lanes are clocked 30 to 47 ps after
+  the spine's port registers at fast, and an AXI input misses setup by
+  3.7 ps (run 012);
 - a lane run of the changed RTL has not been released to the top, so the
   top and flat timing have not been run with it;
 - the record check: only a clean `make signoff` run is recorded;
