@@ -48,9 +48,14 @@ each corner, so repair met them with less margin than sign-off sees. The
 inputs, which the flow's SDC of this run did not time for hold (changed
 since, in ``f7b385d``).
 
+Sign-off's DRC passes on the new grid (191 of 952 windows, no marker
+beyond the stock classes), with M9 over 44% of the core and M8 over 30%.
+The top's mutants are 29 of 30 and 17 of 20 in control.
+
 The hold ECO stage, run on this database with sign-off's parasitics and
 both modes' constraints at every corner, added 277 delay buffers for a
-margin of 10 ps and rerouted 1,237 nets.
+margin of 10 ps and rerouted 1,237 nets; its route did not finish (run
+013).
 
 Flat timing of run 012 with the lane of run 005 (sign-off's parasitics, no
 allowed loads) fails where run 010's passed:

@@ -16,6 +16,7 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 010    top, local clock-gate clusters       GDS, sign-off   +25.2      0         +0.1 ps   0         0      335.29 x 275.40 um
 011    lane, names kept, scan_en tree       GDS, sign-off   +85.2      0         -0.6 ps   0         0      4,993 um2 of cells
 012    top with the resized grid            GDS, sign-off   +29.3      0         -6.5 ps   0         0      335.29 x 275.40 um
+013    top hold ECO on runs 006 and 012     ECO route       --         --        --        --        2,004  --
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are
