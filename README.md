@@ -28,9 +28,10 @@ Neither level is signed off. The lane's last run (011) and the top's
 (-0.6 ps) and the record. The top passes every check but hold, at 8
 endpoints in `func` (worst -6.5 ps at FF) and 10 in `scan_shift` (-12.4 ps,
 from the chain inputs), and the level and record checks that follow from
-the lane and from the unrecorded run. The hold ECO stage that clears
+the lane and from the unrecorded run. The hold ECO stage meant to clear
 such endpoints on the routed database is committed and part of `make
-signoff`, and has not finished a route yet. Every miss is listed in
+signoff`, but its route on this top did not converge in the session
+(run 013), so `make signoff` may spend hours in it. Every miss is listed in
 `signoff/pending` with its figure and cause.
 
 The figures below come from these commits. Run 011 (lane) used `87d86c9`
@@ -99,7 +100,8 @@ Open, each in `signoff/pending` with its figure:
 - a lane run of the changed RTL has not been released to the top, so the
   top and flat timing have not been run with it;
 - the record check: only a clean `make signoff` run is recorded;
-- the spine takes 1,839 hold buffers after its tree (run 010).
+- the spine takes many hold buffers after its tree: 1,839 in run 010 and
+  981 in run 012.
 
 ## Use
 
