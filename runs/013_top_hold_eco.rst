@@ -42,11 +42,28 @@ M1 and M2 spacing (162 and 266), with a few shorts:
    [ERROR DRT-1231] Pin u_config_sync.transfer_q\[53\]$_SDFF_PN0_/SE does not have access point
    hold_eco: u_config_sync.transfer_q\[53\]$_SDFF_PN0_/SE has no access point, scan_en_tree_0_86_net is routed again
 
-No attempt finished its route in this session, so the stage has no
-figures after routing and sign-off has not timed its output. An iteration
+No attempt gave a clean route in this session, so the stage has no
+usable figures after routing and sign-off has not timed its output. An iteration
 on this top costs about as much as the first routing of the whole top, and
 the markers sit beside the new cells, where old routes to the neighbours'
 pins cross the sites the buffers took. The next attempts are to route
 every net again from the kept guides, and to remove the causes before the
 route: the SDC now times the chain inputs for hold in the flow, and the
 input ports' budgets can be judged at each corner in its own session.
+
+Later in the session the restarted route on run 012 ended after its 64
+iterations with 452 markers (97.5 minutes in all), and the stage wrote its
+database. 434 of the markers are between rerouted clock nets and the
+supply rails on M2:
+
+::
+
+   violation type: Metal Spacing
+   	srcs: net:VDD net:delaynet_57_clk
+   	bbox = (169.2940, 31.5540) - (169.3310, 31.5810) on Layer M2
+
+The neighbours whose nets were routed again included clock buffers, so
+the tree's own nets were torn up, came back outside their rule, and moved
+the clock: hold after the stage read worse than before (func at FF -6.4 to
+-13.2 ps, scan_shift at typical -12.3 to -5.8 ps). Clock nets are now left
+as they are; this was not run again.

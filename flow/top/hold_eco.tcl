@@ -196,7 +196,7 @@ set rerouted {}
 dict for {name inst} $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     dict set rerouted [$net getName] $net
   }
 }
@@ -206,7 +206,8 @@ dict for {name inst} $changed {
 # its first iterations. On run 006 that left about 400 M1 and M2 spacing
 # markers after two iterations, some three for each new cell, so the nets of
 # every cell within ECO_NEIGHBOUR_UM of a changed cell in its row are routed
-# again as well.
+# again as well. Clock nets stay as they are: on run 012 their reroute
+# gave 434 of 452 markers, against the rails on M2, and moved the tree.
 set reach [ord::microns_to_dbu [setting ECO_NEIGHBOUR_UM 0.5]]
 set spans {}
 dict for {name inst} $changed {
@@ -223,7 +224,7 @@ foreach inst [$block getInsts] {
       incr neighbours
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
         dict set rerouted [$net getName] $net
       }
       break

@@ -30,8 +30,8 @@ endpoints in `func` (worst -6.5 ps at FF) and 10 in `scan_shift` (-12.4 ps,
 from the chain inputs), and the level and record checks that follow from
 the lane and from the unrecorded run. The hold ECO stage meant to clear
 such endpoints on the routed database is committed and part of `make
-signoff`, but its route on this top did not converge in the session
-(run 013), so `make signoff` may spend hours in it. Every miss is listed in
+signoff`, but its route on run 012 took 97 minutes and left 452
+markers (run 013), so `make signoff` may spend hours in it. Every miss is listed in
 `signoff/pending` with its figure and cause.
 
 The figures below come from these commits. Run 011 (lane) used `87d86c9`
@@ -90,9 +90,10 @@ Open, each in `signoff/pending` with its figure:
 - hold at both levels: the lane's one path into the tile SRAM (-0.6 ps)
   and the top's input and chain paths (-6.5 ps and -12.4 ps at FF). The
   top's hold ECO stage added 277 delay buffers on run 012, but its detailed
-  route had not converged when the session ended (1,551 and then 467
-  markers, a restart on DRT-1231 at a flop's SE pin, then 2,004), so the
-  stage is committed and unproven;
+  route ended with 452 markers, 434 of them on clock nets that it had
+  rerouted as neighbours, and hold read worse after it. Clock nets are now
+  left alone, which has not been run, so the stage is committed and
+  unproven (run 013);
 - flat timing of run 012: the lanes' inputs miss hold at fast by up to
   11.3 ps (275 endpoints), because the lanes are clocked 30 to 47 ps after
   the spine's port registers at fast, and an AXI input misses setup by
