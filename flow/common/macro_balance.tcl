@@ -11,6 +11,18 @@
 # CTS_BALANCE_MACROS names the blocks' masters and CTS_BALANCE_LIBS their
 # slow Liberty files. Sourced from post_cts.tcl after the constraints are
 # read again.
+#
+# The arrivals here come from wires estimated after placement, and the
+# block's tree path from its routed views. On the routed top of run 012 the
+# spine's registers on the lanes' ports arrived at 0.85 to 0.87 of their
+# estimated times at the slow corner (600 ps estimated, 510 ps routed, at
+# u_lane_0), and the lanes' clock pins as well, while the lanes' own trees
+# stay as their views give them. Balanced on the estimate, the lanes were
+# then clocked 36 to 59 ps after those registers, and flat timing missed
+# hold at the lanes' inputs. CTS_BALANCE_ROUTED_RATIO is that ratio of
+# routed to estimated arrival: the pin is balanced so that the routed pin
+# plus the tree meets the routed registers, that is, the estimated pin plus
+# the tree divided by the ratio meets the estimated registers.
 
 proc macro_balance_tree_path {lib_files master} {
   # mean of min_clock_tree_path and max_clock_tree_path, rising, in ns
@@ -99,9 +111,13 @@ proc macro_balance_registers {iterms forward} {
 set balance_masters $::env(CTS_BALANCE_MACROS)
 set balance_libs $::env(CTS_BALANCE_LIBS)
 set balance_buffer BUFx4_ASAP7_75t_L
+set balance_ratio [expr {[info exists ::env(CTS_BALANCE_ROUTED_RATIO)] ? $::env(CTS_BALANCE_ROUTED_RATIO) : 1.0}]
+if {$balance_ratio <= 0.5 || $balance_ratio > 1.0} {
+  error "macro_balance: CTS_BALANCE_ROUTED_RATIO $balance_ratio lies outside 0.5 to 1"
+}
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/macro_balance.rpt w]
-puts $report "instance pin_ns tree_ns registers register_mean_ns buffers final_ns"
+puts $report "instance pin_ns tree_ns registers register_mean_ns buffers final_ns (tree_ns is the view's tree divided by the routed ratio $balance_ratio)"
 
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -109,7 +125,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set tree [macro_balance_tree_path $balance_libs $master]
+  set view_tree [macro_balance_tree_path $balance_libs $master]
+  set tree [expr {$view_tree / $balance_ratio}]
   set clock_iterm ""
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
@@ -158,7 +175,7 @@ foreach inst [$block getInsts] {
   }
   set final [macro_balance_rise_arrival $clock_pin]
   puts $report [format "%s %.3f %.3f %d %.3f %d %.3f" $name $start $tree [llength $registers] $target $added $final]
-  puts [format "macro_balance: %s pin %.0f ps + tree %.0f ps against %d registers at %.0f ps, %d buffers, pin now %.0f ps" \
-    $name [expr {$start * 1000}] [expr {$tree * 1000}] [llength $registers] [expr {$target * 1000}] $added [expr {$final * 1000}]]
+  puts [format "macro_balance: %s pin %.0f ps + tree %.0f ps (view %.0f ps, ratio %.2f) against %d registers at %.0f ps, %d buffers, pin now %.0f ps" \
+    $name [expr {$start * 1000}] [expr {$tree * 1000}] [expr {$view_tree * 1000}] $balance_ratio [llength $registers] [expr {$target * 1000}] $added [expr {$final * 1000}]]
 }
 close $report

@@ -70,10 +70,14 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export SCAN_EN_TREE = 1
 export FLOW_SDC = $(SDC_FILE)
 
-# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,
-# so the block keeps 8 ps. (Run 004 kept 20, and then every shift step, which
-# has about 19 ps on its own leaf, took a hold buffer.)
-export HOLD_SLACK_MARGIN = 8
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+# Run 011 kept 8 ps and missed hold after routing by 0.6 ps on a path into a
+# tile SRAM (50 ps hold time) that repair had judged at 8.0 ps or more on
+# estimated wires, an estimate off by at least 8.6 ps. The block keeps 15 ps,
+# that error and the flat allowance. (Run 004 kept 20 before the tree was
+# fixed, and then every shift step, which has about 19 ps on its own leaf,
+# took a hold buffer.)
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export MAX_ROUTING_LAYER = M6

@@ -91,6 +91,9 @@ export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export CTS_DETACH_MASTERS =
 export CTS_BALANCE_MACROS = fbc_lane
 export CTS_BALANCE_LIBS = $(LANE_SLOW)
+# routed over estimated clock arrival at the spine's registers on the lane
+# ports, slow corner, run 012 (0.850 to 0.866 for the four lanes)
+export CTS_BALANCE_ROUTED_RATIO = 0.86
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The tree builder takes the lanes' clock pins and the clock gates as macro
 # sinks and grouped them four at a time over up to 285 um, so one gate hung

@@ -38,10 +38,27 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 
+# Hold allowances of the flow, which sign-off does not take.
+# With both corners loaded the flow counts every input budget from one
+# reference register, the one nearest the mean at both corners, while
+# sign-off takes the register nearest the mean at each corner alone. Run 012
+# repaired input paths to 8 ps in the flow and missed them by 6.5 ps at FF in
+# sign-off, so the flow times inputs 20 ps earlier for hold.
+# The lanes' timing views carry no on-chip variation inside the lane, and
+# flat timing read the hold at a lane input 12 ps worse than the top did
+# with the view (run 012 with the lane of run 005, u_lane_1/in_data[2]), so
+# the flow checks hold at the lanes' clock pins with 20 ps more uncertainty.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set input_min 0
+} else {
+  set input_min -20
+  set_clock_uncertainty -hold 30 [get_pins u_lane_*/clk]
+}
+
 # pixel stream
 set stream_inputs [get_ports -filter "direction == input" s_axis_*]
 set_input_delay {*}$clk_outside -max 500 $stream_inputs
-set_input_delay {*}$clk_outside -min 0 $stream_inputs
+set_input_delay {*}$clk_outside -min $input_min $stream_inputs
 set_output_delay {*}$clk_outside -max 500 [get_ports s_axis_tready]
 set_output_delay {*}$clk_outside -min 0 [get_ports s_axis_tready]
 
@@ -49,7 +66,7 @@ set_output_delay {*}$clk_outside -min 0 [get_ports s_axis_tready]
 set axi_inputs [get_ports -filter "direction == input" m_axi_*]
 set axi_outputs [get_ports -filter "direction == output" m_axi_*]
 set_input_delay {*}$clk_outside -max 610 $axi_inputs
-set_input_delay {*}$clk_outside -min 0 $axi_inputs
+set_input_delay {*}$clk_outside -min $input_min $axi_inputs
 set_output_delay {*}$clk_outside -max 610 $axi_outputs
 set_output_delay {*}$clk_outside -min 0 $axi_outputs
 
@@ -57,7 +74,7 @@ set_output_delay {*}$clk_outside -min 0 $axi_outputs
 set apb_inputs [get_ports -filter "direction == input" apb_*]
 set apb_outputs [get_ports -filter "direction == output" apb_*]
 set_input_delay {*}$pclk_outside -max 2000 $apb_inputs
-set_input_delay {*}$pclk_outside -min 0 $apb_inputs
+set_input_delay {*}$pclk_outside -min $input_min $apb_inputs
 set_output_delay {*}$pclk_outside -max 2000 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 
@@ -70,8 +87,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   # The flow repairs hold from the chain inputs as shift mode times them,
   # since run 010 missed it by 11 ps into the first flop of chain 9.
-  set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-  set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[9]}]
+  set_input_delay {*}$clk_outside -min $input_min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+  set_input_delay {*}$pclk_outside -min $input_min [get_ports {scan_in[9]}]
 }
 # idle chain outputs are read only in shift, so one clk period bounds them
 set_max_delay 1111 -ignore_clock_latency -to [get_ports scan_out*]

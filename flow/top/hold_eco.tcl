@@ -141,6 +141,47 @@ foreach {mode sdc} $modes {
 set before [worst_slacks $stem.hold_before.rpt]
 puts "hold_eco: worst hold and setup before repair (ps) $before"
 
+# The stage repairs only a database that misses hold somewhere. Otherwise
+# the routed database passes through unchanged, since any repair would
+# reroute hundreds of nets to add margin that sign-off does not ask for.
+set missed 0
+dict for {scene slacks} $before {
+  if {[lindex $slacks 0] < 0} {
+    set missed 1
+  }
+}
+if {!$missed} {
+  write_db $out_odb
+  write_def $stem.def
+  set physical {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      dict set physical [$master getName] 1
+    }
+  }
+  write_verilog -remove_cells [dict keys $physical] $stem.v
+  set report [open $stem.rpt w]
+  puts $report "input              $in_odb"
+  puts $report "parasitics         [expr {$from_spef ? {SPEF for each corner} : {estimated from global routing}}]"
+  puts $report "repair             none: no scene misses hold, so the database passes through unchanged"
+  puts $report "cells added        0"
+  puts $report "nets rerouted      0"
+  puts $report ""
+  puts $report [format "%-12s %-8s %10s %10s" mode corner "hold (ps)" "setup (ps)"]
+  foreach {mode sdc} $modes {
+    foreach corner [dict keys $corners] {
+      lassign [dict get $before ${mode}_$corner] hold_before setup_before
+      puts $report [format "%-12s %-8s %10s %10s" $mode $corner $hold_before $setup_before]
+    }
+  }
+  close $report
+  set channel [open $stem.rpt]
+  puts [read $channel]
+  close $channel
+  exit 0
+}
+
 # fill out of the way
 set fill_masters {}
 foreach inst [$block getInsts] {
