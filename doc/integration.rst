@@ -1,44 +1,146 @@
 Integration notes
 =================
 
-Richford-FBC is delivered as one hardened block, ``fbc_encoder``, with an
-L-shaped outline. The upper-right notch, a third of the width and of the
-height, belongs to the memory controller's write-queue partition. The block
-owns no routing and no cells in the notch.
+Richford-FBC is delivered to the SoC as one hardened block, ``fbc_encoder``.
+It takes pixel tiles on a 128-bit AXI4-Stream slave, writes each compressed
+tile as one 16-beat burst on a 128-bit AXI4 write master to the memory
+controller, and is configured over APB. Inside are four hardened encoder
+lanes (``fbc_lane``, each with five SRAMs of the kit's fakeram7 set), the
+spine logic and the thermal and voltage sensor (``fbc_sensor``), which the
+analog team delivers. The outline is an L. The upper-right notch belongs to
+the memory controller's write-queue partition.
 
-Placement in the SoC
---------------------
+Figures that follow the layout (coordinates, bumps, clock insertion, static
+drop and chain lengths) come from generated tables, each of which names the
+run it was taken from. ``make handoff`` builds the views and regenerates
+these tables from the release run's databases.
 
-================================  ===========================================================
-edge                              pins
-================================  ===========================================================
-left edge of the upper-left leg   ``s_axis_*`` (pixel input)
-notch's left and bottom edges     ``m_axi_*`` (burst output, to the write queue)
-bottom edge, under the spine      ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``scan_*``
-================================  ===========================================================
+Outline
+-------
 
-The block routes signals on M1 to M7. M8 and M9 carry power, and the SoC
-grid joins the block's M9 straps. The sensor supply ``VDD_SENSOR`` has its
-own bump and must never be joined to ``VDD``.
+The die is a rectangle whose upper-right third in width and in height, the
+notch, is cut away. The block has no rows, cells, routing, pins or power in
+the notch, and every hand-off view leaves it empty, so that the write-queue
+partition can be placed there with its own edges against the notch's west
+and south edges.
 
-Clocks and resets
------------------
+.. include:: generated/outline.rst
 
-``clk`` and ``pclk`` are asynchronous to each other. ``rst_n`` and
-``presetn`` may be asserted asynchronously and are released inside the
-block through synchronizers, so their release needs no timing at the SoC
-level.
+The lanes stand as two mirrored pairs in the lower two thirds, with the
+spine between the pairs. The sensor sits in the middle of the spine,
+between the four lanes' inner corners. Its keep-out holds no cells, and
+the block routes no signal on M1 to M5 and runs no core strap over the
+sensor or its keep-out.
+
+Signals are routed on M1 to M7, and M8 and M9 carry only power. Nothing of
+the block lies above M9. The abstract obstructs every layer from M1 to M9
+over the whole L, so the SoC routes nothing across the block.
+
+Pins
+----
+
+Pixel input enters on the west edge of the upper-left leg, next to the
+input register. The AXI4 write master sits at the notch's inside corner:
+the W channel leaves up the notch's west edge and the AW and B channels
+along the notch's south edge, each starting at the corner. APB, the clocks,
+the resets and the test pins come in on the south edge under the spine,
+with the clocks in the middle, where the clock tree starts. Pins on a
+vertical edge are on M4, pins on a horizontal edge on M5.
+
+.. include:: generated/pins.rst
+
+Supplies and bumps
+------------------
+
+==============  ======================================================================
+net             use
+==============  ======================================================================
+``VDD``         core supply, every cell, SRAM and lane
+``VSS``         ground, shared by the core and the sensor
+``VDD_SENSOR``  sensor supply, at core voltage, from its own bump
+==============  ======================================================================
+
+The block's supply pins are its M9 straps under the bumps. The straps run
+north and south, 1.6 um wide, every 7.2 um for each net, and cross M8
+straps of each net every 10.8 um. Each bump pad is 16 um wide and is
+centred on a crossing of its own net's M8 and M9 straps, so that it lands
+on the via array of that crossing. The SoC joins the block only there,
+through V9 to its pad layer, at the bumps below. Every bump carries 27
+source points in the static drop analysis, nine 2 um apart along each of
+the three straps under its pad.
+
+.. include:: generated/bumps.rst
+
+The static drop is limited to 3% of the supply on every rail, the sensor
+rail included. Because the drop inside a lane adds to the drop at the top,
+the 3% is shared as 1% inside a lane and 2% at the top. The figures below
+hold only for the bumps above. A different bump plan, fewer bumps or a
+feed from the block's edge needs a new analysis of the top against its 2%.
+
+.. include:: generated/ir_drop.rst
+
+``VDD_SENSOR`` must never be joined to ``VDD``, neither in the package nor
+in the SoC's grid. The sensor's ground joins the core ``VSS`` at a single tie inside the
+block, so the SoC gives the block one ground.
+
+Clocks
+------
+
+=========  ==========  ===================  ==================  ==================
+clock      period      setup uncertainty    hold uncertainty    domain
+=========  ==========  ===================  ==================  ==================
+``clk``    1.111 ns    30 ps                10 ps               lanes, spine, AXI4-Stream, AXI4
+``pclk``   5.0 ns      150 ps               10 ps               APB, interrupt, sensor
+=========  ==========  ===================  ==================  ==================
+
+``clk`` runs at 900 MHz and ``pclk`` at 200 MHz, and the two are
+asynchronous. Every path between them inside the block goes through a
+synchronizer, a Gray-coded count or the held word of a handshake, so the
+two clocks need no phase relation. The uncertainties are the same in scan
+shift. Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for
+hold, with 5% on-chip variation on cells and nets, early and late. The
+sensor's views hold at every corner, so its delays take 10% each way.
+
+The clock tree of each clock starts at its pin on the south edge. The
+block's port budgets count from the mean clock arrival at its own
+registers, not from the clock pin. A register of the SoC that talks to a
+port must therefore be clocked at that mean arrival, which means that the
+SoC's tree reaches ``clk`` and ``pclk`` earlier than its own registers by
+the mean insertion below. Sign-off holds every register on a port path
+within 5% of its clock's period of the mean, at every corner.
+
+.. include:: generated/insertion.rst
+
+The lanes' registers are clocked through their own trees behind their
+clock pins. The top's tree adds buffers in front of each lane's clock pin
+so that the lane's mean register arrival meets the mean of the spine
+registers on the lane's ports at the slow corner.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each is asserted asynchronously and released inside the block through a
+two-flop synchronizer in its own domain, so the SoC needs no timing on
+either edge. ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
+``m_axi_bready`` are gated with ``rst_n`` and fall as soon as it is
+asserted, without waiting for a clock edge.
 
 The memory controller is not reset with the block. ``rst_n`` may therefore
 be asserted only together with the controller's reset, or while STATUS.IDLE
 reads 1 after dealing was stopped with CTRL.ENABLE = 0 and a COMMIT. A core
 reset at any other time can leave a burst half written and B responses
-owed. After ``rst_n`` the block waits for a beat with ``tuser[0]`` set, so
-the pixel source need not be reset with it.
+owed to the block. After ``rst_n`` is released the block requests a fresh
+copy of the configuration, holds ``s_axis_tready`` low until it has
+arrived, and then discards beats until one with ``tuser[0]`` set, so the
+pixel source need not be reset with it.
 
-``presetn`` may be asserted alone at any time. The block then stops dealing
-at the next tile boundary and stays stopped until software commits a
-configuration with ENABLE set.
+``presetn`` may be asserted alone at any time. The registers return to
+their reset values, dealing stops at the next tile boundary, tiles already
+in the lanes are still written, and the block stays stopped until software
+commits a configuration with ENABLE set. The ``clk`` domain keeps its
+counts. The first APB access after the release of ``presetn`` can wait up
+to four ``pclk`` cycles on ``apb_pready``.
 
 Software sequence
 -----------------
@@ -49,3 +151,187 @@ Software sequence
    settings. A frame takes the settings that stand at its first beat.
 3. Each frame raises IRQ_STATUS.FRAME when its last burst has completed.
 4. To stop, write CTRL.ENABLE = 0 and COMMIT, then poll STATUS.IDLE.
+
+The registers are listed in the interface specification, section
+Registers.
+
+What the memory controller sees
+-------------------------------
+
+The block only writes. It has no read channel, and every transaction is a
+burst of one tile:
+
+=================================  ============================================================
+item                               value
+=================================  ============================================================
+burst                              16 beats of 16 bytes, INCR (``awlen`` 15, ``awsize`` 4, ``awburst`` 1)
+address                            FRAME_BASE x 256 + 256 x tile index, aligned to 256 bytes
+strobes                            all set
+ID, cache, protection              CTRL.AXI_ID, CTRL.AWCACHE and CTRL.AWPROT of the frame's copy
+order                              tile order, one whole burst at a time
+outstanding                        at most eight bursts between AW handshake and B response
+response                           ``bresp[1]`` set counts a bus error, and the burst is not repeated
+=================================  ============================================================
+
+The write master grants the lanes in the dealer's rotation, so bursts leave
+in the order in which their tiles were accepted. W beats follow AW order,
+and the beats of a burst never start before its AW handshake. A skid buffer
+at the port absorbs ``m_axi_wready`` falling in mid-burst. The ninth AW
+waits until a B response has been taken. ``m_axi_bready`` is high whenever
+a burst is outstanding and ``rst_n`` is released. ``m_axi_bid`` and
+``bresp[0]`` are not read. Every burst is counted in TILES_DONE whatever
+its response, and one with ``bresp[1]`` set also in BUS_ERRORS, which
+raises IRQ_STATUS.BUS_ERROR.
+
+On the pixel input ``s_axis_tready`` is never high in two cycles in a row,
+so the block takes at most one beat every two cycles, which is one tile of
+32 beats every 64 cycles. The block counts beats itself. ``tlast`` is not
+read and ``tuser[0]`` is read only on a tile's first beat. The interface
+specification, section Ports, gives both interfaces in full.
+
+Port budgets
+------------
+
+A budget is the share of the period that the SoC may take outside the
+block, counted from the mean clock arrival at the block's registers. The
+block takes the rest of the period less the setup uncertainty. The minimum
+delay is 0 on every port, so the SoC's inputs to the block must not change
+before the block's mean clock arrival.
+
+===================  ====================================  ==========  ===============  ================
+interface            ports                                 clock       input delay      output delay
+===================  ====================================  ==========  ===============  ================
+pixel stream         ``s_axis_*``                          ``clk``     0 to 500 ps      0 to 500 ps
+burst output         ``m_axi_*``                           ``clk``     0 to 610 ps      0 to 610 ps
+configuration        ``apb_*``                             ``pclk``    0 to 2,000 ps    0 to 2,000 ps
+scan, in shift       ``scan_in[8:0]``, ``scan_en``,        ``clk``     0 to 2,000 ps    0 to 2,000 ps
+                     ``scan_mode``, ``scan_out[8:0]``
+scan, in shift       ``scan_in[9]``, ``scan_out[9]``       ``pclk``    0 to 2,000 ps    0 to 2,000 ps
+===================  ====================================  ==========  ===============  ================
+
+The AXI budget of 610 ps leaves the memory controller's arbitration the
+larger part of the cycle. The functional ports keep their budgets in
+scan shift. In functional mode ``scan_en`` and ``scan_mode`` are held at 0,
+and the idle chain ports are bounded by one ``clk`` period. The resets are
+bounded inside the block by one period of their own clock.
+
+Every input was timed driven by a ``BUFx4_ASAP7_75t_R`` and every output
+loaded with 4 fF. A stronger load or a weaker driver in the SoC takes from
+the SoC's share.
+
+Scan
+----
+
+Scan replaces every functional flop except the reset synchronizers. There
+are ten chains. Each lane holds two, and the spine holds one for ``clk``
+and one for ``pclk``, so no chain changes clock and none needs a lockup
+latch. In the RTL ``scan_out`` is 0, and the chains exist only in the
+netlist.
+
+.. include:: generated/scan_chains.rst
+
+==============  ===========  =============  ============================================================
+mode            ``scan_en``  ``scan_mode``  clocks
+==============  ===========  =============  ============================================================
+``func``        0            0              ``clk`` at 1.111 ns, ``pclk`` at 5.0 ns
+``scan_shift``  1            1              ``clk`` and ``pclk`` both at 10 ns (100 MHz) from their pins
+==============  ===========  =============  ============================================================
+
+``scan_en`` selects the scan inputs of every flop and opens every clock
+gate through its test enable. ``scan_mode`` bypasses the reset
+synchronizers, so that the tester drives ``rst_n`` and ``presetn`` straight
+to their domains. The tester holds both steady during shift (the shift
+simulation holds them released). The views constrain these two modes only. A capture cycle
+(``scan_en`` = 0 with ``scan_mode`` = 1) has no constraints of its own.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed databases into
+``build/handoff``:
+
+=====================================  =================================================================  ================================================
+file                                   holds                                                              leaves out
+=====================================  =================================================================  ================================================
+``fbc_encoder.gds``                    the routed top with the four lanes' layouts merged, the outline    the sensor's layout, and the SRAMs' layouts,
+                                       drawn as the L, the SRAMs as the kit gives them                    which the kit does not have
+``fbc_encoder.lef``                    SIZE of the bounding box, the L as an OVERLAP polygon, the pins    any shape in the notch
+                                       on their edges and layers as placed, obstructions over the L
+                                       only on M1 to M9, ``VDD``, ``VSS`` and ``VDD_SENSOR`` as M9
+                                       pins under the bumps
+``fbc_encoder_{SS,TT,FF}.lib``         a timing model of the routed block in ``func`` with extracted      scan shift, and the crossings between ``clk``
+                                       parasitics, both clocks, every port's arcs or constraints, with    and ``pclk`` inside the block
+                                       the lanes and the sensor inside
+``fbc_encoder.v``                      the final netlist with scan, lanes as instances of ``fbc_lane``    the lanes' contents (``lane/fbc_lane.v``)
+                                       and the sensor as ``fbc_sensor``
+``fbc_encoder_{SS,TT,FF}.spef``        the top's extracted parasitics at each corner                      the lanes' parasitics (``lane/``)
+``fbc_encoder_func.sdc``,              the block's constraints of each mode
+``fbc_encoder_scan_shift.sdc``
+``lane/``                              the lane's abstract, timing models at WC, TC and BC, GDS,
+                                       netlist, parasitics at each corner, and its budget SDC of
+                                       each mode
+``sensor/``                            the sensor's abstract, timing models at ss, tt and ff, and a       the sensor's layout and behaviour
+                                       black-box model
+=====================================  =================================================================  ================================================
+
+The sensor's cell ``fbc_sensor`` stands in the GDS by name and is empty,
+because its layout belongs to the analog team. The SoC's merge must fill
+the cell ``fbc_sensor`` with that layout. The SRAM cells
+(``fakeram7_128x64`` and ``fakeram7_256x32``) stand inside ``fbc_lane`` by
+name and are empty too, as the kit gives them.
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+carry the same parasitics. They are given per corner so that a flow that
+reads one for each corner finds it.
+
+The lane's budget SDC leaves the spine 390 ps of the 1.111 ns period on
+every lane port, counted from the mean clock arrival at the lane's
+registers, and 3.5 ns of the 10 ns period in scan shift. The specification,
+section Lane port budgets, derives them. The lane's timing views carry no
+port driver, because the top times the real driver of every lane pin.
+
+Sensor views
+~~~~~~~~~~~~
+
+The sensor's views are written from the figures below, which the analog
+team's layout must meet:
+
+==========================================  ==========================================================
+figure                                      where the views carry it
+==========================================  ==========================================================
+24 x 18 um                                  LEF SIZE, Liberty area 432 um2
+signal pins on the south edge               LEF, on M7, 0.032 x 0.256 um, every 1.28 um
+no cells within 6 um                        the top's placement blockage, since the LEF has no keep-out
+no signal routing on M1 to M5               LEF obstructions on M1 to M5 over the cell, and the
+                                            top's routing blockages over the keep-out
+no core strap over it or its keep-out       the top's grid, which leaves a hole there
+own supply at core voltage and bump         ``VDD_SENSOR`` and ``VSS`` pins on M6 in the LEF, and
+                                            ``VDD_SENSOR`` at 0.63, 0.7 and 0.77 V in the Liberty
+1.5 mW                                      Liberty leakage power on ``VDD_SENSOR``
+inputs 300 ps setup and 100 ps hold         ``enable``, ``start`` and ``channel`` against ``clk``,
+on ``pclk``                                 which the block drives from ``pclk``
+outputs valid 0.2 to 1.6 ns after the edge  ``done`` and ``value`` from ``clk``
+==========================================  ==========================================================
+
+The three Liberty files differ only in their operating conditions, because
+the figures hold at every corner. The output window is written as two arcs,
+of 0.2 ns when ``enable`` is 1 and of 1.6 ns when it is 0, because OpenSTA
+merges arcs that have no condition. OpenSTA and sign-off take the two as the
+earliest and the latest output time. A tool that honours the conditions
+applies only one of them.
+
+Estimates
+---------
+
+The kit's fakeram7 SRAMs come as abstract and typical-only views, and the
+sensor's views stand in for the analog team's own. Figures that
+rest on them are estimates:
+
+- timing through the SRAMs inside the lanes, which takes the typical views
+  with 10% derating each way, and so the lanes' timing views and every
+  figure of the block's timing model that passes through a lane;
+- timing of the sensor's pins, from views that give one figure for every
+  corner;
+- the SRAMs' power, which is only what their Liberty states, and with it
+  the block's power and the static drop figures above;
+- DRC and LVS inside the SRAMs and the sensor, whose cells are empty.

@@ -139,6 +139,29 @@ passes ir_sum ir_check "$tables/ir_lane_good.json" "$tables/ir_top_good.json"
 fails ir_lane_over ir_sum '^FAIL VDD +lane 1\.250%' ir_check "$tables/ir_lane_over.json" "$tables/ir_top_good.json"
 fails ir_no_sensor ir_sum '^FAIL VDD_SENSOR +no figure at the top' ir_check "$tables/ir_lane_good.json" "$tables/ir_top_no_sensor.json"
 
+# integration notes' tables
+pin_table() {
+  TOP_ODB=$1 TOP_RUN=000 PINS_RST=$2/pins.rst OUTLINE_RST=$2/outline.rst \
+    timeout 300 openroad -exit -no_splash -threads 4 scripts/pin_table.tcl
+}
+notes_figures() {
+  TOP_SIGNOFF=$1 LANE_SIGNOFF=$tables/notes_lane TOP_CHAINS=$tables/notes_top_chains.rpt \
+    LANE_CHAINS=$tables/notes_lane_chains.rpt BUMPS=$tables/notes_bumps.toml TOP_RUN=000 LANE_RUN=000 \
+    NOTES_DIR=$2 timeout 300 python3 scripts/integration_figures.py
+}
+passes pin_table pin_table "$top_odb" "$work/notes_good"
+bad_odb pin_inside pin_inside "$top_odb" &&
+  fails pin_inside pin_table '^FAIL s_axis_tvalid at .* is on no edge of the L' pin_table "$work/pin_inside.odb" "$work/notes_pin_inside"
+passes notes_figures notes_figures "$tables/notes_top" "$work/notes_good"
+fails notes_no_pclk notes_figures '^FAIL .*has no sink rows for pclk' notes_figures "$tables/notes_top_no_pclk" "$work/notes_no_pclk"
+
+# The committed tables must equal the generated ones, so a stale copy fails.
+passes notes_current scripts/check_notes.sh "$work/notes_good" "$work/notes_good"
+cp -r "$work/notes_good" "$work/notes_stale"
+sed -i 's/run 000/run 999/' "$work/notes_stale/insertion.rst"
+fails notes_stale notes_current '^FAIL .*insertion\.rst differs from the release run' \
+  scripts/check_notes.sh "$work/notes_stale" "$work/notes_good"
+
 # four-state simulation
 # xcheck.sh works under the tree that holds it, so each run gets a tree of
 # links to the checkout with its own copy of rtl/, and build/checks is left alone.

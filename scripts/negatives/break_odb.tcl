@@ -114,6 +114,22 @@ switch $break {
     set cell [lindex [standard_cells] 0]
     move_into $cell [expr {[$box xMin] - [dbu 3.0]}] [$box yMin]
   }
+  pin_inside {
+    # the first pixel pin moves 20 um into the die, off every edge
+    set bterm [$block findBTerm s_axis_tvalid]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set x [expr {[$box xMin] + [dbu 20.0]}]
+    set y [$box yMin]
+    set width [$box getDX]
+    set height [$box getDY]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x $y [expr {$x + $width}] [expr {$y + $height}]
+    $bpin setPlacementStatus PLACED
+    puts "break_odb: s_axis_tvalid moved to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+  }
   default {
     error "break_odb: no break named '$break'"
   }

@@ -73,6 +73,36 @@ unknown = copy.deepcopy(good)
 unknown[3][5] = "nan"
 write_table(out / "sram_power_nan.tsv", unknown)
 
+# inputs of the integration notes' tables
+def write_arrivals(folder, clocks):
+    for corner, scale in (("SS", 1.0), ("TT", 0.75), ("FF", 0.6)):
+        corner_folder = folder / "timing" / "func" / corner
+        corner_folder.mkdir(parents=True, exist_ok=True)
+        with open(corner_folder / "sta.tsv", "w") as stream:
+            stream.write("clock\tclk\t1.111000\t\tclk\n")
+            for clock, arrivals in clocks.items():
+                for index, arrival in enumerate(arrivals):
+                    stream.write(f"sink\t{clock}\tu_flop_{clock}_{index}/CLK\t{scale * arrival:.6f}\n")
+
+
+ARRIVALS = {"clk": [0.50, 0.54, 0.58], "pclk": [0.14, 0.15, 0.16]}
+notes_top = out / "notes_top"
+write_arrivals(notes_top, ARRIVALS)
+write_report(notes_top / "report.json", TOP_DROPS)
+write_arrivals(out / "notes_top_no_pclk", {"clk": ARRIVALS["clk"]})
+write_report(out / "notes_top_no_pclk" / "report.json", TOP_DROPS)
+(out / "notes_lane").mkdir(exist_ok=True)
+write_report(out / "notes_lane" / "report.json", LANE_DROPS)
+chain_header = "chain flops first_flop last_flop scan_out_inverted leaves leaf_steps\n"
+(out / "notes_top_chains.rpt").write_text(chain_header + "8 3800 a b 1 400 399\n9 360 c d 1 30 29\n")
+(out / "notes_lane_chains.rpt").write_text(chain_header + "0 3200 e f 0 380 379\n1 3200 g h 0 350 349\n")
+pads = {"VDD": (20.0, 14.0), "VSS": (60.0, 14.0), "VDD_SENSOR": (160.0, 90.0)}
+with open(out / "notes_bumps.toml", "w") as stream:
+    stream.write("[power]\n")
+    for net, (x, y) in pads.items():
+        points = ", ".join(f'["M9", {x + dx:.3f}, {y + dy:.3f}]' for dx in (-7.2, 0.0, 7.2) for dy in range(-8, 9, 2))
+        stream.write(f"sources.{net} = [{points}]\n")
+
 # ir reports
 write_report(out / "ir_lane_good.json", LANE_DROPS)
 write_report(out / "ir_top_good.json", TOP_DROPS)

@@ -1,0 +1,37 @@
+NOTES_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# release inputs of the integration notes' tables
+HANDOFF_DIR        ?= build/handoff
+NOTES_TOP_ODB      ?= build/top/eco/7_eco.odb
+NOTES_TOP_SIGNOFF  ?= build/signoff/fbc_encoder
+NOTES_LANE_SIGNOFF ?= build/signoff/fbc_lane
+NOTES_TOP_CHAINS   ?= build/top/reports/asap7/fbc_encoder/base/scan_chains.rpt
+NOTES_LANE_CHAINS  ?= build/lane_release/scan_chains.rpt
+NOTES_BUMPS        ?= signoff/fbc_encoder.bumps.toml
+NOTES_DOC          ?= $(HANDOFF_DIR)/doc
+PYTHON             ?= python3
+
+# The tables name the runs they come from, so both must be given, for
+# example NOTES_TOP_RUN=015 NOTES_LANE_RUN=014.
+NOTES_TOP_RUN  ?=
+NOTES_LANE_RUN ?=
+
+.PHONY: handoff-notes handoff-notes-check
+
+# the notes with their tables regenerated from the release databases
+handoff-notes:
+	@test -n "$(NOTES_TOP_RUN)" -a -n "$(NOTES_LANE_RUN)" || \
+	  { echo "FAIL handoff-notes: set NOTES_TOP_RUN and NOTES_LANE_RUN to the runs of the release"; exit 1; }
+	cd $(NOTES_ROOT) && mkdir -p $(NOTES_DOC)/generated
+	cd $(NOTES_ROOT) && TOP_ODB=$(NOTES_TOP_ODB) TOP_RUN=$(NOTES_TOP_RUN) \
+	  PINS_RST=$(NOTES_DOC)/generated/pins.rst OUTLINE_RST=$(NOTES_DOC)/generated/outline.rst \
+	  openroad -exit -no_splash -threads 4 scripts/pin_table.tcl
+	cd $(NOTES_ROOT) && TOP_SIGNOFF=$(NOTES_TOP_SIGNOFF) LANE_SIGNOFF=$(NOTES_LANE_SIGNOFF) \
+	  TOP_CHAINS=$(NOTES_TOP_CHAINS) LANE_CHAINS=$(NOTES_LANE_CHAINS) BUMPS=$(NOTES_BUMPS) \
+	  TOP_RUN=$(NOTES_TOP_RUN) LANE_RUN=$(NOTES_LANE_RUN) NOTES_DIR=$(NOTES_DOC)/generated \
+	  $(PYTHON) scripts/integration_figures.py
+	cd $(NOTES_ROOT) && cp doc/integration.rst $(NOTES_DOC)/
+
+# the committed tables must be those of the release
+handoff-notes-check: handoff-notes
+	cd $(NOTES_ROOT) && scripts/check_notes.sh doc/generated $(NOTES_DOC)/generated
