@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/check_negatives.sh
 # LANE_ODB names the placed lane to break, default the flow's. TOP_ODB names a
-# placed top to break in place of the synthetic one.
+# placed top to break in place of the synthetic one, and HANDOFF_ODB and
+# HANDOFF_GDS a routed top for the hand-off views.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -119,6 +120,85 @@ bad_odb top_channel channel "$top_odb" &&
   fails top_channel top_floorplan '^FAIL channel of 12(\.0+)? um between stacked lanes' top_check "$work/top_channel.odb"
 bad_odb top_sensor_halo sensor_halo "$top_odb" &&
   fails top_sensor_halo top_floorplan '^FAIL 1 instances within the sensor halo' top_check "$work/top_sensor_halo.odb"
+bad_odb top_high_wire high_wire "$top_odb" &&
+  fails top_high_wire top_floorplan '^FAIL 1 signal nets above M7 clk' top_check "$work/top_high_wire.odb"
+
+# hand-off views
+# HANDOFF_ODB and HANDOFF_GDS name a routed top and its GDS. CI routes none,
+# so the synthetic top with supply straps and a GDS made for it stand in.
+handoff_python=${PYTHON_EXE:-python3}
+handoff=$work/handoff
+gds_check() {
+  HANDOFF_GDS=$1 HANDOFF_ODB=$handoff_odb HANDOFF_DIR=$2 timeout 600 "$handoff_python" scripts/handoff_gds.py
+}
+abstract_openroad() {
+  ABSTRACT_LEF=$1 HANDOFF_ODB=$handoff_odb timeout 600 openroad -exit -no_splash -threads 4 scripts/check_abstract.tcl
+}
+abstract_klayout() {
+  ABSTRACT_LEF=$1 HANDOFF_GDS=$2 HANDOFF_ODB=$handoff_odb timeout 600 "$handoff_python" scripts/check_abstract.py
+}
+# bad_view NAME BREAK BASE
+bad_view() {
+  if BREAK=$2 BASE=$3 OUT=$work/$1.${3##*.} HANDOFF_ODB=$handoff_odb timeout 600 "$handoff_python" \
+      scripts/negatives/break_handoff.py > "$work/$1.build.log" 2>&1 && [ -f "$work/$1.${3##*.}" ]; then
+    return 0
+  fi
+  miss "$1" "the bad input was not built, see $work/$1.build.log"
+  return 1
+}
+mkdir -p "$handoff"
+if ! "$handoff_python" -c 'import klayout.db' > "$work/handoff_python.log" 2>&1; then
+  miss handoff "$handoff_python has no klayout module, see $work/handoff_python.log"
+elif [ -n "${HANDOFF_ODB:-}" ] && [ -n "${HANDOFF_GDS:-}" ]; then
+  handoff_odb=$HANDOFF_ODB
+  handoff_gds=$HANDOFF_GDS
+  handoff_bumps=${HANDOFF_BUMPS:-signoff/fbc_encoder.bumps.toml}
+else
+  handoff_odb=$work/handoff_synthetic.odb
+  handoff_gds=$work/handoff_synthetic.gds
+  handoff_bumps=$work/handoff_synthetic.toml
+  synthetic_odb=$work/top_synthetic.odb
+  if [ ! -f "$synthetic_odb" ]; then
+    OUT_ODB=$synthetic_odb timeout 300 openroad -exit -no_splash scripts/negatives/top_synthetic.tcl > "$work/handoff_synthetic.build.log" 2>&1
+  fi
+  BASE_ODB=$synthetic_odb OUT_ODB=$handoff_odb OUT_BUMPS=$handoff_bumps timeout 300 openroad -exit -no_splash \
+    scripts/negatives/handoff_synthetic.tcl >> "$work/handoff_synthetic.build.log" 2>&1 &&
+  HANDOFF_ODB=$handoff_odb OUT_GDS=$handoff_gds timeout 300 "$handoff_python" scripts/negatives/handoff_synthetic.py \
+    >> "$work/handoff_synthetic.build.log" 2>&1 ||
+    miss handoff_synthetic "the synthetic hand-off top was not built, see $work/handoff_synthetic.build.log"
+fi
+if [ -f "${handoff_odb:-}" ] && [ -f "${handoff_gds:-}" ]; then
+  echo "hand-off: $handoff_odb $handoff_gds"
+  passes handoff_gds gds_check "$handoff_gds" "$handoff"
+  if HANDOFF_ODB=$handoff_odb HANDOFF_DIR=$handoff HANDOFF_BUMPS=$handoff_bumps timeout 600 \
+      openroad -exit -no_splash -threads 4 scripts/handoff_abstract.tcl > "$work/handoff_abstract.build.log" 2>&1 &&
+      [ -f "$handoff/fbc_encoder.lef" ]; then
+    abstract=$handoff/fbc_encoder.lef
+    passes abstract_openroad abstract_openroad "$abstract"
+    passes abstract_klayout abstract_klayout "$abstract" "$handoff/fbc_encoder.gds"
+    bad_view abstract_obstruction obstruction "$abstract" && {
+      fails abstract_obstruction abstract_openroad '^FAIL 0 pin shapes and 1 obstructions in or beyond the notch' \
+        abstract_openroad "$work/abstract_obstruction.lef"
+      fails abstract_obs_klayout abstract_klayout '^FAIL 1 abstract shapes in the notch .*M3\.OBS' \
+        abstract_klayout "$work/abstract_obstruction.lef" "$handoff/fbc_encoder.gds"
+    }
+    bad_view abstract_pin pin "$abstract" && {
+      fails abstract_pin abstract_openroad '^FAIL 1 pin shapes and 0 obstructions in or beyond the notch' \
+        abstract_openroad "$work/abstract_pin.lef"
+      fails abstract_pin_klayout abstract_klayout '^FAIL [12] abstract shapes in the notch .*M4\.PIN' \
+        abstract_klayout "$work/abstract_pin.lef" "$handoff/fbc_encoder.gds"
+    }
+  else
+    miss abstract "the abstract was not built, see $work/handoff_abstract.build.log"
+  fi
+  bad_view gds_notch gds_notch "$handoff/fbc_encoder.gds" && {
+    fails gds_notch handoff_gds '^FAIL 1 shapes in the notch' gds_check "$work/gds_notch.gds" "$work/gds_notch"
+    fails gds_notch_klayout abstract_klayout '^FAIL 1 GDS shapes in the notch' \
+      abstract_klayout "$handoff/fbc_encoder.lef" "$work/gds_notch.gds"
+  }
+  bad_view gds_sensor gds_sensor "$handoff/fbc_encoder.gds" &&
+    fails gds_sensor handoff_gds '^FAIL cell fbc_sensor present and empty' gds_check "$work/gds_sensor.gds" "$work/gds_sensor"
+fi
 
 # SLVT share, whole and by level
 passes slvt slvt_check "$lane_odb" "$top_odb"

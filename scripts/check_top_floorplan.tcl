@@ -278,6 +278,9 @@ check {![llength $misplaced]} "[llength $misplaced] pins off their edges [lrange
 set max_layer [setting MAX_ROUTING_LAYER]
 check {$max_layer eq "M7"} "MAX_ROUTING_LAYER is '$max_layer', wanted M7"
 set top_level [[$tech findLayer M7] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set layer_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE]
 set high {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -292,10 +295,12 @@ foreach net [$block getNets] {
       }
     }
   }
+  # dbWire has no shape list in Tcl, so the routed wire is decoded
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    $decoder begin $wire
+    for {set code [$decoder next]} {$code != $odb::dbWireDecoder_END_DECODE} {set code [$decoder next]} {
+      if {$code in $layer_codes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
         lappend high [$net getName]
         break
       }

@@ -130,6 +130,20 @@ switch $break {
     $bpin setPlacementStatus PLACED
     puts "break_odb: s_axis_tvalid moved to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
   }
+  high_wire {
+    # the clock gets a 10 um wire on M8 beside its pin, above the top's routing layers
+    set net [$block findNet clk]
+    set box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+    set x [$box xMin]
+    set y [expr {[$box yMax] + [dbu 2.0]}]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint $x [expr {$y + [dbu 10.0]}]
+    $encoder end
+    puts "break_odb: clk routed on M8 from ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+  }
   default {
     error "break_odb: no break named '$break'"
   }
