@@ -3,6 +3,8 @@
 # LANE_ODB names the placed lane to break, default the flow's. TOP_ODB names a
 # placed top to break in place of the synthetic one, and HANDOFF_ODB and
 # HANDOFF_GDS a routed top for the hand-off views.
+# HANDOFF_DIR names a hand-off folder whose timing model, SDC and SPEF are
+# broken as well.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -266,6 +268,68 @@ if [ "$(grep -c -x -F -- "$reset_line" "$regs")" -eq 1 ]; then
   fails xcheck_reset xcheck '^apb_irq +FAIL +unknown' x_check "$work/xcheck_reset"
 else
   miss xcheck_reset "rtl/fbc_apb_regs.sv has no single line '$reset_line' to remove"
+fi
+
+# timing model against the routed block
+# CI builds no model, so stand-in port tables are compared. HANDOFF_DIR,
+# naming a folder that make handoff-model-compare and handoff-netlist have
+# filled, adds the real cases: the slow model with one clock to output arc
+# 10% slower, the written func SDC with the pixel budget raised, and the
+# slow SPEF with one resistor cut out.
+compare_check() {
+  timeout 300 python3 flow/handoff/compare_ports.py --tolerance 10 --report "$work/$1.rpt" "${@:2}"
+}
+model_tables=$work/model_tables
+python3 scripts/negatives/model_cases.py tables "$model_tables" > "$work/model_tables.build.log" 2>&1 ||
+  miss model_tables "the stand-in tables were not built, see $work/model_tables.build.log"
+passes model_compare compare_check model_compare "SS:$model_tables/block_SS.tsv:$model_tables/model_SS.tsv"
+fails model_late model_compare '^FAIL SS arrival_max differs by \+12\.00 ps at m_axi_wdata\[0\]' \
+  compare_check model_late "SS:$model_tables/block_SS.tsv:$model_tables/model_late_SS.tsv"
+fails model_missing model_compare '^FAIL SS 1 values on one side only: s_axis_tvalid' \
+  compare_check model_missing "SS:$model_tables/block_SS.tsv:$model_tables/model_missing_SS.tsv"
+
+if [ -n "${HANDOFF_DIR:-}" ]; then
+  echo "model: $HANDOFF_DIR"
+  handoff_env=(HANDOFF_ROOT=$PWD HANDOFF_WORK=$work LANE_RELEASE=${HANDOFF_LANE:-build/lane_release} HANDOFF_CORNER=SS)
+
+  # wrapper_check FOLDER MODEL NAME: the wrapper's table from MODEL against the block's
+  wrapper_check() {
+    env "${handoff_env[@]}" COMPARE_SIDE=model COMPARE_DIR="$1" MODEL_LIB="$2" \
+      timeout 300 sta -exit -no_splash -threads 4 flow/handoff/port_timing.tcl &&
+      compare_check "$3" --ungated rst_n --ungated presetn "SS:$HANDOFF_DIR/work/model/compare/block_SS.tsv:$1/model_SS.tsv"
+  }
+  for case in model_good model_scaled; do
+    mkdir -p "$work/$case"
+    cp "$HANDOFF_DIR/work/model/compare/fbc_encoder_wrapper.v" "$HANDOFF_DIR/work/model/compare/fbc_encoder_wrapper_SS.sdc" "$work/$case/"
+  done
+  passes model_real wrapper_check "$work/model_good" "$HANDOFF_DIR/fbc_encoder_SS.lib" model_real
+  if python3 scripts/negatives/model_cases.py scale "$HANDOFF_DIR/fbc_encoder_SS.lib" "$work/fbc_encoder_SS_scaled.lib" \
+      'm_axi_wdata[5]' 1.1 > "$work/model_scaled.build.log" 2>&1; then
+    fails model_scaled model_real '^FAIL SS arrival_max differs by \+[0-9.]+ ps at m_axi_wdata\[5\]' \
+      wrapper_check "$work/model_scaled" "$work/fbc_encoder_SS_scaled.lib" model_scaled
+  else
+    miss model_scaled "the scaled model was not built, see $work/model_scaled.build.log"
+  fi
+
+  # read_back_check SDC [SPEF]: the SDC on the netlist at SS, against the slacks it was written with
+  read_back_check() {
+    env "${handoff_env[@]}" SDC_NETLIST="$HANDOFF_DIR/fbc_encoder.v" SDC_TOP=fbc_encoder \
+      SDC_SPEF_SS="${2:-$HANDOFF_DIR/fbc_encoder_SS.spef}" SDC_OUT="$1" \
+      timeout 300 sta -exit -no_splash -threads 4 flow/handoff/read_back.tcl
+  }
+  cp "$HANDOFF_DIR/fbc_encoder_func.sdc" "$work/fbc_encoder_func.sdc"
+  cp "$HANDOFF_DIR/work/model/fbc_encoder_func.sdc.slacks" "$work/fbc_encoder_func.sdc.slacks"
+  sed 's/^set_input_delay 500\.0000 /set_input_delay 900.0000 /' "$HANDOFF_DIR/fbc_encoder_func.sdc" > "$work/fbc_encoder_func_late.sdc"
+  cp "$work/fbc_encoder_func.sdc.slacks" "$work/fbc_encoder_func_late.sdc.slacks"
+  passes sdc_read_back read_back_check "$work/fbc_encoder_func.sdc"
+  fails sdc_budget sdc_read_back '^FAIL fbc_encoder_func_late\.sdc worst setup' read_back_check "$work/fbc_encoder_func_late.sdc"
+  if python3 scripts/negatives/model_cases.py spef "$HANDOFF_DIR/fbc_encoder_SS.spef" "$work/fbc_encoder_SS_cut.spef" \
+      > "$work/spef_cut.build.log" 2>&1; then
+    fails spef_cut sdc_read_back 'read_checked_spef: 1 drivers only partly annotated' \
+      read_back_check "$work/fbc_encoder_func.sdc" "$work/fbc_encoder_SS_cut.spef"
+  else
+    miss spef_cut "the cut SPEF was not built, see $work/spef_cut.build.log"
+  fi
 fi
 
 if [ "$failures" -ne 0 ]; then
