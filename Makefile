@@ -63,8 +63,8 @@ ci-flow:
 # SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_CORES  ?= 4
-PROJECT_CHECKS  = lane-check top-check top-bumps-check check-x check-slvt check-sram-power check-ir \
-  scan-shift-lane scan-shift-top flat-timing
+LANE_CHECKS     = lane-check check-x scan-shift-lane
+PROJECT_CHECKS  = top-check top-bumps-check check-slvt check-sram-power check-ir scan-shift-top flat-timing
 
 .PHONY: signoff signoff-build
 signoff-build:
@@ -72,9 +72,21 @@ signoff-build:
 	$(MAKE) lane-release LANE_VIEW_SOURCE=6_final
 	$(MAKE) top-eco-gds
 
-signoff: signoff-build
-	@failed=""; \
-	$(SIGNOFF) run signoff/fbc_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed="$$failed fbc_lane"; \
+# The lane's sign-off and its own checks run beside the top's build, on
+# four threads against the top flow's four to eight, and end before the
+# top's sign-off reads the lane's verdict.
+signoff:
+	$(MAKE) lane-final
+	$(MAKE) lane-release LANE_VIEW_SOURCE=6_final
+	@mkdir -p build/signoff; rm -f build/signoff/lane_failed.txt; \
+	( failed=""; \
+	  $(SIGNOFF) run signoff/fbc_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed="$$failed fbc_lane"; \
+	  for check in $(LANE_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	  echo "$$failed" > build/signoff/lane_failed.txt ) > build/signoff/lane.log 2>&1 & lane_job=$$!; \
+	$(MAKE) top-eco-gds; build_status=$$?; \
+	wait $$lane_job; cat build/signoff/lane.log; \
+	failed="$$(cat build/signoff/lane_failed.txt 2>/dev/null || echo ' lane-job')"; \
+	if [ $$build_status -ne 0 ]; then echo "signoff: the top's build failed"; exit 1; fi; \
 	$(SIGNOFF) run signoff/fbc_encoder.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed="$$failed fbc_encoder"; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \

@@ -779,7 +779,13 @@ by its view's insertion delay but estimates the wire to the lane's pin with
 its own model, so after the tree each lane's clock pin gets clock buffers
 in front of it until the pin's arrival plus the mean of the view's minimum
 and maximum clock tree path reaches the mean arrival of the spine registers
-on the lane's ports, at the slow corner. The lanes' clock pins and the
+on the lane's ports, at the slow corner. Those arrivals come from estimated
+wires, which run about 14% slow against the routed top, while the view's
+tree path is already the routed lane's. The view's tree path is therefore
+divided by the ratio of routed to estimated arrival (0.86, measured at the
+spine registers on the lane ports of a routed top), so that the lanes meet
+the spine registers after routing rather than on the estimate, where they
+came out 36 to 59 ps late. The lanes' clock pins and the
 clock gates are macro sinks to the tree builder, and are grouped within
 40 um, so that no gate hangs far from its leaf buffer. SRAM clock pins hang
 on the register tree rather than on a separate macro tree, so that an SRAM is not clocked
@@ -787,7 +793,18 @@ ahead of the registers that feed it. The port budgets count from the mean
 clock arrival at the registers, so the constraints are read again after the
 tree is built and before timing repair.
 
+The lanes' timing views carry no on-chip variation inside the lane, and
+hold at a lane input reads about 12 ps worse in flat timing than at the top
+with the view. The top's flow therefore checks hold at the lanes' clock
+pins with 30 ps of uncertainty in place of 10. It also times the input
+ports 20 ps early for hold, because with both corners loaded it counts the
+input budgets from one reference register, while sign-off takes the
+register nearest the mean at each corner. Sign-off's constraints carry
+neither allowance.
+
 Hold that sign-off still finds after routing is repaired by an ECO on the
-routed top. It reads sign-off's parasitics and both modes' constraints at
-every corner, adds delay buffers for a margin of 10 ps, places only them,
-and reroutes their nets and those of their neighbours.
+routed top. It reads the routed parasitics and both modes' constraints at
+every corner. A database that meets hold in every mode and corner passes
+through unchanged. Otherwise the ECO adds delay buffers for a margin of
+10 ps, places only them, and reroutes their nets and those of their
+neighbours, clock nets excepted.

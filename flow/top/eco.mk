@@ -10,7 +10,7 @@ TOP_ECO_MARGIN ?= 10
 .PHONY: top-eco top-eco-gds
 top-eco: top-final
 	mkdir -p $(TOP_ECO_DIR)
-	cd $(TOP_ECO_DIR) && ECO_ROOT=$(TOP_ROOT) \
+	cd $(TOP_ECO_DIR) && ECO_ROOT=$(TOP_ROOT) ECO_LANE_VIEWS=$(LANE_RELEASE) \
 	  ECO_IN_ODB=$(TOP_RESULTS)/6_final.odb ECO_OUT_ODB=$(TOP_ECO_ODB) \
 	  ECO_SPEF_SLOW=$(TOP_RESULTS)/6_final.spef ECO_SPEF_TYPICAL=$(TOP_RESULTS)/6_final.spef \
 	  ECO_SPEF_FAST=$(TOP_RESULTS)/6_final.spef ECO_HOLD_MARGIN=$(TOP_ECO_MARGIN) \

@@ -32,11 +32,30 @@ set m7_pitch [expr {round($span / round($span / [ord::microns_to_dbu 21.6]))}]
 set m7_pair [ord::microns_to_dbu [expr {0.544 + 0.096 + 0.544}]]
 set m7_offset [expr {round($left_centre - $m7_pair / 2.0 - [$core xMin]) % $m7_pitch}]
 
+# M5 at the spine's edges
+# The spine's rails are fed only from the M5 straps, since the lanes' own
+# grid stops at their halo. With the straps counted from the core's edge the
+# nearest pair stood 9.4 um inside the spine's rows, and run 015 dropped
+# 2.3% on VDD at clock buffers beside u_lane_1, at the far end of those
+# rails. The pattern starts at the first row beside the lanes instead, so
+# that a pair runs along both ends of the spine's rows.
+set lane [[$block findInst u_lane_0] getBBox]
+set spine_rows [expr {[$lane xMax] + [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= [$lane xMax] && [$box xMin] < $spine_rows + [ord::microns_to_dbu 1]} {
+    set spine_rows [$box xMin]
+  }
+}
+set m5_pitch [ord::microns_to_dbu 10.8]
+set m5_offset [expr {($spine_rows + [ord::microns_to_dbu 0.2] - [$core xMin]) % $m5_pitch}]
+puts "pdn: M5 pairs from [ord::dbu_to_microns [expr {[$core xMin] + $m5_offset}]] um every 10.8 um, spine rows from [ord::dbu_to_microns $spine_rows] um"
+
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset [ord::dbu_to_microns $m5_offset]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 \
   -pitch [ord::dbu_to_microns $m7_pitch] -offset [ord::dbu_to_microns $m7_offset]

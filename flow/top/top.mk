@@ -4,6 +4,7 @@ TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_CONFIG  ?= $(TOP_ROOT)/flow/top/config.mk
 TOP_WORK    ?= $(TOP_ROOT)/build/top
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/fbc_encoder/base
+LANE_RELEASE ?= $(TOP_ROOT)/build/lane_release
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 has no scan twin, and SLVT stays out until the swap by slack at the end.
@@ -11,7 +12,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 # four threads up to the clock tree, eight for routing, as for the lane
 TOP_ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(1) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(1) LANE_VIEWS=$(LANE_RELEASE) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_ORFS = $(call TOP_ORFS_AT,4)
 
@@ -19,7 +20,7 @@ TOP_ORFS = $(call TOP_ORFS_AT,4)
 # abstract and timing views are inputs of the top.
 TOP_INPUTS := $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv $(TOP_ROOT)/flow/top/config.mk $(TOP_ROOT)/flow/top/*.tcl \
   $(TOP_ROOT)/flow/top/*.sdc $(TOP_ROOT)/flow/common/*.tcl \
-  $(TOP_ROOT)/views/* $(TOP_ROOT)/build/lane_release/*))
+  $(TOP_ROOT)/views/* $(LANE_RELEASE)/*))
 TOP_DIGEST := $(shell cat $(TOP_INPUTS) | md5sum | cut -c1-32)
 TOP_STAMP   = $(TOP_WORK)/inputs.md5
 
@@ -40,7 +41,7 @@ top-synth: top-stamp
 
 # A placement-stage abstract never reaches a floorplan, so never a routed top.
 top-floorplan: top-synth
-	@grep -q '^6_final ' $(TOP_ROOT)/build/lane_release/source.txt || \
+	@grep -q '^6_final ' $(LANE_RELEASE)/source.txt || \
 	  { echo "top-floorplan: the lane release is not from the routed lane"; exit 1; }
 	$(TOP_ORFS) floorplan
 
