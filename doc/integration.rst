@@ -259,19 +259,20 @@ file                                   holds                                    
                                        on their edges and layers as placed, obstructions over the L
                                        only on M1 to M9, ``VDD``, ``VSS`` and ``VDD_SENSOR`` as M9
                                        pins under the bumps
-``fbc_encoder_{SS,TT,FF}.lib``         a timing model of the routed block in ``func`` with extracted      scan shift, and the crossings between ``clk``
-                                       parasitics, both clocks, every port's arcs or constraints, with    and ``pclk`` inside the block
-                                       the lanes and the sensor inside
-``fbc_encoder.v``                      the final netlist with scan, lanes as instances of ``fbc_lane``    the lanes' contents (``lane/fbc_lane.v``)
+``fbc_encoder_{SS,TT,FF}.lib``         a timing model of the routed block in ``func`` with extracted      scan shift, the paths inside, among them the
+                                       parasitics, both clocks, every port's arcs or constraints, with    crossings between ``clk`` and ``pclk``, the
+                                       the lanes and the sensor inside                                    earliest output times, and the resets' paths
+                                                                                                          to outputs
+``fbc_encoder.v``                      the final netlist with scan, lanes as instances of ``fbc_lane``    the lanes' contents (``fbc_lane.v``)      
                                        and the sensor as ``fbc_sensor``
-``fbc_encoder_{SS,TT,FF}.spef``        the top's extracted parasitics at each corner                      the lanes' parasitics (``lane/``)
+``fbc_encoder_{SS,TT,FF}.spef``        the top's extracted parasitics at each corner                      the lanes' parasitics (``fbc_lane_*.spef``)
 ``fbc_encoder_func.sdc``,              the block's constraints of each mode
 ``fbc_encoder_scan_shift.sdc``
-``lane/``                              the lane's abstract, timing models at WC, TC and BC, GDS,
+``fbc_lane*``                          the lane's abstract, timing models at WC, TC and BC, GDS,
                                        netlist, parasitics at each corner, and its budget SDC of
                                        each mode
-``sensor/``                            the sensor's abstract, timing models at ss, tt and ff, and a       the sensor's layout and behaviour
-                                       black-box model
+``sensor/``                            the sensor's abstract, timing models at ss, tt and ff, a           the sensor's layout
+                                       black-box netlist model and a behavioural simulation model
 =====================================  =================================================================  ================================================
 
 The sensor's cell ``fbc_sensor`` stands in the GDS by name and is empty,

@@ -1,0 +1,10 @@
+# every hand-off view from the routed databases, into $(HANDOFF_DIR)
+# The integration notes' tables name the runs they come from, so
+# NOTES_TOP_RUN and NOTES_LANE_RUN must be given.
+.PHONY: handoff handoff-sensor
+handoff: handoff-abstract handoff-model-compare handoff-netlist handoff-sensor handoff-picture handoff-notes-check
+
+handoff-sensor:
+	mkdir -p $(HANDOFF_DIR)/sensor
+	cp views/fbc_sensor.lef views/fbc_sensor_ss.lib views/fbc_sensor_tt.lib views/fbc_sensor_ff.lib \
+	  views/fbc_sensor_blackbox.v models/fbc_sensor.sv $(HANDOFF_DIR)/sensor/
