@@ -74,7 +74,8 @@ signoff-build:
 
 # The lane's sign-off and its own checks run beside the top's build, on
 # four threads against the top flow's four to eight, and end before the
-# top's sign-off reads the lane's verdict.
+# top's sign-off reads the lane's verdict. The top is judged with the
+# [frozen] table only when the hold ECO changed it.
 signoff:
 	$(MAKE) lane-final
 	$(MAKE) lane-release LANE_VIEW_SOURCE=6_final
@@ -87,7 +88,9 @@ signoff:
 	wait $$lane_job; cat build/signoff/lane.log; \
 	failed="$$(cat build/signoff/lane_failed.txt 2>/dev/null || echo ' lane-job')"; \
 	if [ $$build_status -ne 0 ]; then echo "signoff: the top's build failed"; exit 1; fi; \
-	$(SIGNOFF) run signoff/fbc_encoder.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed="$$failed fbc_encoder"; \
+	top_config=signoff/fbc_encoder_eco.toml; \
+	if grep -q '^repair  *none' $(TOP_ECO_DIR)/7_eco.rpt; then top_config=signoff/fbc_encoder.toml; fi; \
+	$(SIGNOFF) run $$top_config -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed="$$failed fbc_encoder"; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \

@@ -75,6 +75,20 @@ rail to them. Run 012 had its worst spine point in the same place (8.3 mV),
 with other cells there. Run 016 moves the M5 pairs so that one runs along
 the first row beside the lanes.
 
+The frozen check stopped with an error, because the ECO had passed the
+routed database through and its start was the final layout itself:
+
+::
+
+   error run: frozen.start is the final layout itself
+
+The [frozen] table now stands in a configuration of its own
+(signoff/fbc_encoder_eco.toml, which includes the top's), and make signoff
+reads it only when the ECO report shows a repair. DRC passed (78 minutes),
+as did LVS, routing, electrical, crossings, clocks, macros, gate-level
+simulation and mutants. The level and record checks stay open as for the
+lane.
+
 Flat timing with the lane of run 011 missed hold at fast by 5.6 ps on three
 paths, each inside a lane and the one that run 011 missed alone, from the
 intake register to the tile SRAM. With the lane of run 014 in place of it,

@@ -131,11 +131,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after synthesis and are stitched into chains after placement"
 
-[frozen]
-start = "build/top/results/asap7/fbc_encoder/base/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the hold ECO adds delay buffers to the routed top and reroutes only their nets and their neighbours'"
-
 [files]
 synth = "build/top/results/asap7/fbc_encoder/base/1_2_yosys.v"
 odb = "build/top/eco/7_eco.odb"
