@@ -31,7 +31,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing model is written without the driver, because write_timing_model
+# counts the clock port's driver into every arc.
+if {![info exists ::env(TOP_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
