@@ -261,8 +261,9 @@ file                                   holds                                    
                                        pins under the bumps
 ``fbc_encoder_{SS,TT,FF}.lib``         a timing model of the routed block in ``func`` with extracted      scan shift, the paths inside, among them the
                                        parasitics, both clocks, every port's arcs or constraints, with    crossings between ``clk`` and ``pclk``, the
-                                       the lanes and the sensor inside                                    earliest output times, and the resets' paths
-                                                                                                          to outputs
+                                       the lanes and the sensor inside, its output arcs exact at a        earliest output times, the output slew after a
+                                       4 fF load                                                          long port route, and the resets' paths to
+                                                                                                          outputs
 ``fbc_encoder.v``                      the final netlist with scan, lanes as instances of ``fbc_lane``    the lanes' contents (``fbc_lane.v``)      
                                        and the sensor as ``fbc_sensor``
 ``fbc_encoder_{SS,TT,FF}.spef``        the top's extracted parasitics at each corner                      the lanes' parasitics (``fbc_lane_*.spef``)

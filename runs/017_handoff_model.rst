@@ -139,3 +139,90 @@ The model has not been written from the release database
 (``build/top/eco/7_eco.odb``) or with the flow's own ``6_final.spef``, and no
 tool other than OpenSTA has read it. The three SPEF files of run 012 are
 equal, so the corners differ here only by their libraries.
+
+Clock to output arcs at the port load
+-------------------------------------
+
+On the routed top of run 016 the comparison failed at every corner on the
+latest arrival at ``m_axi_awprot[0]``:
+
+::
+
+   FAIL SS arrival_max differs by -26.74 ps at m_axi_awprot[0], over 10.0 ps
+   FAIL TT arrival_max differs by -26.97 ps at m_axi_awprot[0], over 10.0 ps
+   FAIL FF arrival_max differs by -27.14 ps at m_axi_awprot[0], over 10.0 ps
+
+In run 016 the port is driven by ``output304`` (``BUFx12f_ASAP7_75t_L``)
+through a resistive route of 30.9 fF. At SS, without derates, the
+arrival at the driver moves by 0.7 ps between a port load of 0 and 8 fF,
+while the arrival at the port moves by 54.5 ps. The route alone adds
+about 6.8 ps a femtofarad at its far end:
+
+=====================  =============  ===========  ============  =========
+port load              driver output  route delay  port arrival  port slew
+=====================  =============  ===========  ============  =========
+0 fF                   593.40 ps      101.23 ps    694.63 ps     318 ps
+4 fF (the SDC's load)  593.80 ps      128.11 ps    721.91 ps     403 ps
+8 fF                   594.12 ps      154.98 ps    749.10 ps     488 ps
+=====================  =============  ===========  ============  =========
+
+``write_timing_model`` times each output with the port's load taken off
+(694.63 ps here), writes the route into the pin's capacitance and adds
+the load back only through the driver's own table. At the load the arc
+sees in the level above (30.9 fF plus 4 fF), the table gave 696.45 ps. The
+4 fF at the end of the route was missing, about 25.5 ps nominal or
+26.7 ps with the 5% late derate. The route was shorter in run 015 (-4.6
+to -6.7 ps at the same port).
+
+``timing_model.tcl`` now measures every latest clock to output arrival again
+after the model is written. The derates are taken off, since the arcs are
+nominal and the level above derates them as cell delays, and the SPEF is
+read again because the tool leaves the nets reduced without the port load.
+A bound that ignores clock latency (the ``scan_out`` ports) leaves the latency
+out of its data arrival, so the path's arrival with latency is taken. The
+``cell_rise`` and ``cell_fall`` tables of each arc are then shifted so that
+they give this arrival at the load the arc sees (the pin's capacitance
+plus the SDC's load). The session fails if an arc has no measured arrival
+or a measurement has no arc. All 442 tables of the 221 arcs are
+shifted. The largest shifts are at ``m_axi_awprot[0]`` (fall, +25.6 ps at SS
+on run 016 and +4.9 ps on run 015).
+
+===========  =======================================  =============================
+run, corner  latest arrival, worst difference before  after
+===========  =======================================  =============================
+015 SS       -4.62 ps (``m_axi_awprot[0]``)           -3.23 ps (``apb_prdata[15]``)
+015 TT       -5.65 ps (``m_axi_awprot[0]``)           -2.91 ps (``m_axi_bready``)
+015 FF       -6.71 ps (``m_axi_awprot[0]``)           -3.62 ps (``m_axi_bready``)
+016 SS       -26.74 ps (``m_axi_awprot[0]``)          -3.03 ps (``apb_prdata[12]``)
+016 TT       -26.97 ps (``m_axi_awprot[0]``)          -2.73 ps (``m_axi_bready``)
+016 FF       -27.14 ps (``m_axi_awprot[0]``)          -3.35 ps (``m_axi_bready``)
+===========  =======================================  =============================
+
+Every run and corner passes, with 573 values compared. The setup and hold
+slacks at the inputs are unchanged and agree within 0.52 ps.
+``m_axi_awprot[0]`` now agrees to 0.00 ps at every corner of both runs. The
+differences that remain are at ports whose latest path starts at an input
+port (``apb_paddr`` through the combinational arcs, and ``rst_n`` at
+``m_axi_bready``), so the clock to output arcs do not set them. The SS model
+with the clock to ``m_axi_wdata[5]`` arc made 10% slower still fails the
+comparison, by +61.88 ps on run 016 and +61.82 ps on run 015.
+
+What the correction does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Loads other than the SDC's. The shifted tables keep the driver's slope
+  (about 0.5 ps a femtofarad at ``m_axi_awprot[0]``), while the block's route
+  adds 6.8 ps a femtofarad. At 8 fF the model would be about 25 ps early at
+  that port. The level above must load the ports with about 4 fF, or the
+  model must be written again with its own loads.
+- The output slew. The transition tables are the driver's and give 42 ps
+  at ``m_axi_awprot[0]`` where the block gives 403 ps at SS, so a receiver in
+  the level above is timed with too fast an edge.
+- The earliest arrival. The arc holds the latest value, and the shift
+  raises it. The model's earliest arrival at every registered output is
+  now later than the block's, by 15.5 to 122 ps at SS and 7.6 to 63 ps at
+  FF on run 016 (``apb_prdata`` and ``apb_pslverr`` excluded, their earliest
+  paths are combinational). The model must not be used for hold at the
+  level above.
+- The combinational ``apb_paddr`` to ``apb_prdata`` and ``apb_pslverr`` arcs,
+  which are left as the tool writes them.

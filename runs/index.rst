@@ -19,7 +19,8 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 013    top hold ECO on runs 006 and 012     ECO route       --         --        --        --        2,004  --
 014    lane with 15 ps of hold margin       GDS, sign-off   +82.9      0         +10.2 ps  0         0      5,115 um2 of cells
 015    top balanced on routed arrivals      GDS, sign-off   +29.1      0         +2.8 ps   0         0      335.29 x 275.40 um
-017    hand-off timing model of run 012     model, compare  --         --        --        --        --     --
+016    top, M5 straps at the spine's edges  GDS, sign-off   +25.6      0         +2.0 ps   0         0      335.29 x 275.40 um
+017    hand-off model, runs 012 to 016      model, compare  --         --        --        --        --     --
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are

@@ -73,6 +73,59 @@ foreach port [get_ports *] {
   }
 }
 
+# Clock to output arcs at the port load
+# write_timing_model times each output with the port's load taken off and
+# adds the load back through the driver's own table, so the delay that the
+# load adds along the route to the port is lost (27 ps at SS on run 016,
+# where m_axi_awprot[0] hangs on a resistive route of 31 fF). Every latest
+# clock to output arrival is measured again here, without derates as the
+# arcs are nominal, on the nets reduced again with the SDC's load, since
+# the tool leaves them reduced without it. The arrival is the path's own,
+# with the clock latency that a -ignore_clock_latency bound leaves out of
+# its data arrival. The arc's cell_rise and cell_fall tables are then
+# shifted to give that arrival at the load the arc will see, the pin's
+# capacitance plus the SDC's load. The tables keep the driver's slope, so
+# the correction holds near that load.
+unset_timing_derate
+read_spef $::env(TOP_SPEF)
+set arrivals {}
+set port_loads {}
+foreach port [get_ports *] {
+  if {[get_property $port direction] ne "output"} continue
+  set name [get_full_name $port]
+  dict set port_loads $name [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+    + [sta::capacitance_sta_ui [sta::port_ext_wire_cap $port max]]}]
+  dict for {clock source} $clock_ports {
+    foreach {edge to} {rise -rise_to fall -fall_to} {
+      # paths from the inputs belong to the combinational arcs
+      set ends [find_timing_paths -from [get_clocks $clock] $to $port -path_delay max]
+      if {[llength $ends] && [[get_property [lindex [get_property [lindex $ends 0] points] 0] pin] is_top_level_port]} {
+        set ends [find_timing_paths -from [get_clocks $clock] $to $port -path_delay max \
+          -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+      }
+      foreach end $ends {
+        set start [get_property [lindex [get_property $end points] 0] pin]
+        if {[$start is_top_level_port]} continue
+        dict set arrivals [list $name $source rising_edge $edge] [get_property [$end path] arrival]
+        break
+      }
+    }
+  }
+}
+
+proc table_value {axis values load} {
+  if {[llength $axis] == 1} {
+    return [lindex $values 0]
+  }
+  set index 0
+  while {$index < [llength $axis] - 2 && $load > [lindex $axis $index+1]} {
+    incr index
+  }
+  lassign [lrange $axis $index $index+1] x0 x1
+  lassign [lrange $values $index $index+1] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
+}
+
 # new values into the model
 set channel [open $model.nominal]
 set lines [split [read $channel] \n]
@@ -81,15 +134,42 @@ set pin ""
 set related ""
 set role ""
 set edge ""
+set table ""
+set axis {}
+set capacitance 0.0
 set replaced 0
 set written {}
+set shifted {}
+set largest {0.0 ""}
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set related ""
+    set capacitance 0.0
+  } elseif {[regexp {^\s*capacitance : ([-0-9.eE]+);} $line -> capacitance]} {
   } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
   } elseif {[regexp {^\s*timing_type : (\w+);} $line -> role]} {
   } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
-  } elseif {[regexp {^(\s*)values\("([-0-9.eE]+)"\);} $line -> indent old]} {
+    set table constraint
+  } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    set table cell
+  } elseif {[regexp {^\s*\w+\(} $line] && ![regexp {^\s*(index_\d|values)\(} $line]} {
+    set table ""
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> axis_text]} {
+    set axis [split [string map {" " ""} $axis_text] ,]
+  } elseif {$table eq "cell" && $role eq "rising_edge" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent old]} {
+    set key [list $pin $related $role $edge]
+    if {![dict exists $arrivals $key]} {
+      error "timing_model: no clock to output arrival measured for the $edge arc of $pin from $related"
+    }
+    set values [split [string map {" " ""} $old] ,]
+    set load [expr {$capacitance + [dict get $port_loads $pin]}]
+    set shift [expr {[dict get $arrivals $key] - [table_value $axis $values $load]}]
+    set line [format {%svalues("%s");} $indent [join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]]
+    dict set shifted $key 1
+    if {abs($shift) > abs([lindex $largest 0])} {
+      set largest [list $shift "$pin $edge"]
+    }
+  } elseif {$table eq "constraint" && [regexp {^(\s*)values\("([-0-9.eE]+)"\);} $line -> indent old]} {
     set key [list $pin $related $role $edge]
     if {[dict exists $checks $key]} {
       set line [format {%svalues("%.5f");} $indent [dict get $checks $key]]
@@ -99,6 +179,9 @@ foreach line $lines {
   }
   lappend lines_out $line
 }
+if {[dict size $shifted] != [dict size $arrivals]} {
+  error "timing_model: [expr {[dict size $arrivals] - [dict size $shifted]}] measured clock to output arrivals have no arc in the model"
+}
 if {[dict size $written] != [dict size $checks]} {
   error "timing_model: [expr {[dict size $checks] - [dict size $written]}] measured checks have no arc in the model"
 }
@@ -107,3 +190,5 @@ puts -nonewline $channel [join $lines_out \n]
 close $channel
 file delete $model.nominal
 puts "timing_model: $model, $replaced input check values with on-chip variation"
+puts "timing_model: [dict size $shifted] clock to output tables moved to the arrival at the port load,\
+  largest shift [format %+.2f [lindex $largest 0]] ps ([lindex $largest 1])"
