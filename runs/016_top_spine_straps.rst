@@ -43,3 +43,18 @@ no allowed loads. At fast the lanes' registers are clocked 5.8 to 37.1 ps
 after the spine's registers on their ports (u_lane_0 the latest, with one
 balance buffer), and the lane boundaries keep 16.3 to 68.5 ps of hold.
 All ten chains shift through on the routed top.
+
+Sign-off ends in SIGNOFF OPEN with 28 checks passed, among them DRC (85
+minutes), LVS, routing, electrical, slack, clocks, crossings, macros, IR,
+gate-level simulation and mutants (29 of 30, control 17 of 20). The level
+and record checks stay open, because the lane's sign-off fails on its
+record and no clean make signoff run has been recorded. The ECO's [frozen]
+table was not read, since the ECO changed nothing.
+
+::
+
+   SIGNOFF OPEN fbc_encoder (not signed off): 28 passed; open: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+make check-ir with the lane of run 014 passes (sums 1.74%, 2.06% and
+0.10%). The hand-off views were built from this run and the lane of run
+014 (run 017).
