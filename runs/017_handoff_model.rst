@@ -226,3 +226,14 @@ What the correction does not cover
   level above.
 - The combinational ``apb_paddr`` to ``apb_prdata`` and ``apb_pslverr`` arcs,
   which are left as the tool writes them.
+
+Whole hand-off
+--------------
+
+``make handoff`` ran end to end on the routed top of run 016 and the lane
+release of run 014 in 16 minutes, with exit 0: the GDS check, the abstract
+with both read-backs, the models of three corners and their comparison
+(worst -3.03, -2.73 and -3.35 ps at SS, TT and FF), the netlists with the
+four SDCs read back, the lane's views and budget SDCs, the sensor's views,
+the picture, and the integration notes' tables, which equal the committed
+ones. The folder holds 366 MB.
