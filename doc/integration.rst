@@ -260,10 +260,11 @@ file                                   holds                                    
                                        only on M1 to M9, ``VDD``, ``VSS`` and ``VDD_SENSOR`` as M9
                                        pins under the bumps
 ``fbc_encoder_{SS,TT,FF}.lib``         a timing model of the routed block in ``func`` with extracted      scan shift, the paths inside, among them the
-                                       parasitics, both clocks, every port's arcs or constraints, with    crossings between ``clk`` and ``pclk``, the
-                                       the lanes and the sensor inside, its output arcs exact at a        earliest output times, the output slew after a
-                                       4 fF load                                                          long port route, and the resets' paths to
-                                                                                                          outputs
+                                       parasitics, both clocks, every port's arcs or constraints, with    crossings between ``clk`` and ``pclk``, and
+                                       the lanes and the sensor inside; its clock to output arcs and      the resets' paths to outputs
+                                       output slews give the latest times exactly at a 4 fF load
+``fbc_encoder_{SS,TT,FF}_early.lib``   the same model with the clock to output arcs at the earliest       earliest times of the chain outputs, where
+                                       times, to be read as the minimum library                           ``func`` asks no hold: they equal the latest
 ``fbc_encoder.v``                      the final netlist with scan, lanes as instances of ``fbc_lane``    the lanes' contents (``fbc_lane.v``)      
                                        and the sensor as ``fbc_sensor``
 ``fbc_encoder_{SS,TT,FF}.spef``        the top's extracted parasitics at each corner                      the lanes' parasitics (``fbc_lane_*.spef``)
@@ -281,6 +282,16 @@ because its layout belongs to the analog team. The SoC's merge must fill
 the cell ``fbc_sensor`` with that layout. The SRAM cells
 (``fakeram7_128x64`` and ``fakeram7_256x32``) stand inside ``fbc_lane`` by
 name and are empty too, as the kit gives them.
+
+The model of each corner comes in two files, because OpenSTA keeps only
+the first of two arcs from one clock pin that carry no condition. A timer
+reads ``fbc_encoder_SS.lib`` for the latest times and
+``fbc_encoder_SS_early.lib`` for the earliest, for example
+``read_liberty -max`` and ``read_liberty -min`` in OpenSTA, or a minimum
+library in other timers. The two differ only in the delay tables of the
+clock to output arcs. Read alone, the first gives the latest output time
+for hold too, which at ``apb_prdata`` is up to 432 ps later than the
+earliest at SS (run 018).
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 carry the same parasitics. They are given per corner so that a flow that

@@ -287,14 +287,19 @@ fails model_late model_compare '^FAIL SS arrival_max differs by \+12\.00 ps at m
   compare_check model_late "SS:$model_tables/block_SS.tsv:$model_tables/model_late_SS.tsv"
 fails model_missing model_compare '^FAIL SS 1 values on one side only: s_axis_tvalid' \
   compare_check model_missing "SS:$model_tables/block_SS.tsv:$model_tables/model_missing_SS.tsv"
+fails model_early model_compare '^FAIL SS arrival_min differs by -20\.00 ps at m_axi_wdata\[0\]' \
+  compare_check model_early "SS:$model_tables/block_SS.tsv:$model_tables/model_early_SS.tsv"
+fails model_slew model_compare '^FAIL SS slew_max differs by \+15\.00 ps at s_axis_tready' \
+  compare_check model_slew "SS:$model_tables/block_SS.tsv:$model_tables/model_slew_SS.tsv"
 
 if [ -n "${HANDOFF_DIR:-}" ]; then
   echo "model: $HANDOFF_DIR"
   handoff_env=(HANDOFF_ROOT=$PWD HANDOFF_WORK=$work LANE_RELEASE=${HANDOFF_LANE:-build/lane_release} HANDOFF_CORNER=SS)
 
-  # wrapper_check FOLDER MODEL NAME: the wrapper's table from MODEL against the block's
+  # wrapper_check FOLDER MODEL NAME: the wrapper's table from MODEL and the
+  # early model against the block's
   wrapper_check() {
-    env "${handoff_env[@]}" COMPARE_SIDE=model COMPARE_DIR="$1" MODEL_LIB="$2" \
+    env "${handoff_env[@]}" COMPARE_SIDE=model COMPARE_DIR="$1" MODEL_LIB="$2" MODEL_LIB_EARLY="$HANDOFF_DIR/fbc_encoder_SS_early.lib" \
       timeout 300 sta -exit -no_splash -threads 4 flow/handoff/port_timing.tcl &&
       compare_check "$3" --ungated rst_n --ungated presetn "SS:$HANDOFF_DIR/work/model/compare/block_SS.tsv:$1/model_SS.tsv"
   }

@@ -4,8 +4,8 @@ import argparse
 import csv
 import sys
 
-GATED = ("setup_slack", "hold_slack", "arrival_max")
-REPORTED = ("arrival_min",)
+GATED = ("setup_slack", "hold_slack", "arrival_max", "arrival_min", "slew_max")
+REPORTED = ()
 
 
 def read_table(path):
@@ -13,6 +13,9 @@ def read_table(path):
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows or "port" not in rows[0]:
         raise ValueError(f"{path}: no port table")
+    for field in ("direction",) + GATED + REPORTED:
+        if field not in rows[0]:
+            raise ValueError(f"{path}: no column {field}")
     return {row["port"]: row for row in rows}
 
 

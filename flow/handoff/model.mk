@@ -53,7 +53,7 @@ handoff-model-compare: handoff-model
 	    openroad -exit -no_splash -threads 4 $(MODEL_FLOW)/port_timing.tcl \
 	    > $(MODEL_WORK)/compare_block_$(corner).log 2>&1 || { tail -20 $(MODEL_WORK)/compare_block_$(corner).log; exit 1; }; \
 	  $(MODEL_ENV) HANDOFF_CORNER=$(corner) COMPARE_DIR=$(MODEL_WORK)/compare COMPARE_SIDE=model \
-	    MODEL_LIB=$(MODEL_OUT)/fbc_encoder_$(corner).lib \
+	    MODEL_LIB=$(MODEL_OUT)/fbc_encoder_$(corner).lib MODEL_LIB_EARLY=$(MODEL_OUT)/fbc_encoder_$(corner)_early.lib \
 	    sta -exit -no_splash -threads 4 $(MODEL_FLOW)/port_timing.tcl \
 	    > $(MODEL_WORK)/compare_model_$(corner).log 2>&1 || { tail -20 $(MODEL_WORK)/compare_model_$(corner).log; exit 1; };)
 	python3 $(MODEL_FLOW)/compare_ports.py --tolerance $(HANDOFF_MODEL_TOLERANCE) \

@@ -116,7 +116,9 @@ if {$side eq "block"} {
   close $channel
   puts "port_timing: [llength $moved] constraints moved to the wrapper, $left left inside the block"
 } else {
-  read_liberty $::env(MODEL_LIB)
+  # the model for the latest times, its early copy for the earliest
+  read_liberty -max $::env(MODEL_LIB)
+  read_liberty -min $::env(MODEL_LIB_EARLY)
   read_verilog $compare_dir/fbc_encoder_wrapper.v
   link_design fbc_encoder_wrapper
   read_sdc $compare_dir/fbc_encoder_wrapper_$corner.sdc
@@ -126,7 +128,7 @@ if {$side eq "block"} {
 
 # port table
 set channel [open $compare_dir/${side}_$corner.tsv w]
-puts $channel "port\tdirection\tsetup_slack\thold_slack\tarrival_max\tarrival_min"
+puts $channel "port\tdirection\tsetup_slack\thold_slack\tarrival_max\tarrival_min\tslew_max"
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -137,9 +139,12 @@ foreach {name direction} [port_bits] {
   if {$name in $clock_ports} continue
   set port [get_ports $name]
   if {$direction eq "input"} {
-    set row [list [ps [path_slack $port max]] [ps [path_slack $port min]] - -]
+    set row [list [ps [path_slack $port max]] [ps [path_slack $port min]] - - -]
   } else {
-    set row [list - - [ps [path_arrival $port max]] [ps [path_arrival $port min]]]
+    # the slew of an output that no clock reaches (a tie) is left out
+    set arrival [path_arrival $port max]
+    set slew [expr {$arrival eq "" ? "" : [get_property $port slew_max]}]
+    set row [list - - [ps $arrival] [ps [path_arrival $port min]] [ps $slew]]
   }
   puts $channel [join [concat [list $name $direction] $row] \t]
 }

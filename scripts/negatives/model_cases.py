@@ -11,15 +11,16 @@ import pathlib
 import re
 import sys
 
-COLUMNS = ["port", "direction", "setup_slack", "hold_slack", "arrival_max", "arrival_min"]
+COLUMNS = ["port", "direction", "setup_slack", "hold_slack", "arrival_max", "arrival_min", "slew_max"]
 
-# port, direction, setup slack, hold slack, latest and earliest arrival in ps
+# port, direction, setup slack, hold slack, latest and earliest arrival and
+# latest slew in ps
 PORTS = [
-    ("s_axis_tdata[0]", "input", "314.22", "65.03", "-", "-"),
-    ("s_axis_tvalid", "input", "210.40", "58.10", "-", "-"),
-    ("apb_pwdata[0]", "input", "2470.10", "152.87", "-", "-"),
-    ("m_axi_wdata[0]", "output", "-", "-", "630.53", "610.20"),
-    ("s_axis_tready", "output", "-", "-", "758.56", "740.00"),
+    ("s_axis_tdata[0]", "input", "314.22", "65.03", "-", "-", "-"),
+    ("s_axis_tvalid", "input", "210.40", "58.10", "-", "-", "-"),
+    ("apb_pwdata[0]", "input", "2470.10", "152.87", "-", "-", "-"),
+    ("m_axi_wdata[0]", "output", "-", "-", "630.53", "610.20", "35.10"),
+    ("s_axis_tready", "output", "-", "-", "758.56", "740.00", "42.00"),
 ]
 
 
@@ -42,6 +43,12 @@ def tables(folder):
     write_table(folder / "model_late_SS.tsv", late)
     missing = [list(row) for row in model if row[0] != "s_axis_tvalid"]
     write_table(folder / "model_missing_SS.tsv", missing)
+    early = [list(row) for row in model]
+    early[3][5] = "590.20"
+    write_table(folder / "model_early_SS.tsv", early)
+    slow_edge = [list(row) for row in model]
+    slow_edge[4][6] = "57.00"
+    write_table(folder / "model_slew_SS.tsv", slow_edge)
 
 
 def scale(source, target, pin, factor):
