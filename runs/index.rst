@@ -22,6 +22,8 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 016    top, M5 straps at the spine's edges  GDS, sign-off   +25.6      0         +2.0 ps   0         0      335.29 x 275.40 um
 017    hand-off model, runs 012 to 016      model, compare  --         --        --        --        --     --
 018    hand-off early model, run 016        model, compare  --         --        --        --        --     --
+019    hold ECO margin on run 016           ECO route       --         --        --        --        --     --
+020    clean make signoff attempt           top route       --         --        --        --        --     --
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are

@@ -35,8 +35,11 @@ SIGNOFF OPEN, with 28 checks passed and only the level and record checks
 open. The lane's fails on its record, and on the open item of run 011's
 hold miss, which nothing fails under any more and which has since been
 removed. The record checks fail because only a clean `make signoff` run is
-recorded in `runs/signoff.csv`, and none has been run yet. Every open item
-is in `signoff/pending`.
+recorded in `runs/signoff.csv`, and none has finished: run 020, started
+from a clean checkout with `--record --release`, built and checked the
+lane, found that sign-off refuses those two options in one run, and was
+cut off at the top's detailed routing when the machine was shut down.
+Every open item is in `signoff/pending`.
 
 The figures below come from these commits. Lane run 014 used the lane flow
 of `74ee62d` (from run 011's placed database, whose RTL and synthesis are
@@ -45,7 +48,7 @@ lane release of run 014. Flat timing, the scan shift simulation and the
 project's checks ran on those two databases. The top's SDC has since
 gained a guard that leaves out the port drivers when the timing model is
 written (`ac6eadb`), which changes nothing in the flow or in sign-off. The
-hand-off views were built from runs 016 and 014 at `2d1b22e`. The RTL was frozen at `6d354d3`, and the lane's RTL
+hand-off views were built from runs 016 and 014 at `2d1b22e`, and the early model (run 018) at `23290ba`. The RTL was frozen at `6d354d3`, and the lane's RTL
 changed once after that, in `87d86c9`, when the 104 register bits that
 synthesis proves constant were removed (run 008).
 
@@ -80,6 +83,7 @@ levels, SRAM power, the SLVT share, the floorplans and the hand-off views).
 | RTL coverage | 90% lines and branches | top 98.5% and 97.6%; lane 97.7% and 96.7% | sign-off coverage, in CI |
 | mutants | 26 of 30, and 14 of 20 in control logic | lane 26 of 30 (86.7%), control 90% (run 014); top 29 of 30 (96.7%), control 17 of 20 (85%) (run 016) | sign-off mutants |
 | hand-off model | | SS, TT and FF models within 3.4 ps of the routed block at 573 port values a corner (tolerance 10 ps) | `make handoff-model-compare`, run 017 on run 016 |
+| hand-off early model | | earliest arrivals within 0.01 ps, latest within 3.4 ps, output slews exact, at 1,005 port values a corner (tolerance 10 ps) | `make handoff-model-compare`, run 018 on run 016 |
 
 ## Closed and open
 
@@ -98,19 +102,25 @@ and 015), and flat timing (runs 015 and 016). The hand-off views, the
 integration notes and `make handoff` exist (runs 016 and 017).
 
 Open, each in `signoff/pending` where sign-off judges it:
-- no clean `make signoff` has been run, so the record checks of both
-  levels fail, the top's level check with them, and release 1.0 (its
-  `signoff run --release` and the tag `v1.0`) has not been made;
-- the hold ECO stage has repaired nothing on a database that needed it
-  since run 013, where its route left 452 markers. Runs 015 and 016 met
-  hold without it, and it passed them through unchanged;
-- the hand-off timing model holds no earliest output times and no arcs
-  from the resets to outputs (run 017), so hold at the level above must be
-  judged on the netlist with its parasitics;
+- no clean `make signoff` has finished (run 020 was cut off), so the
+  record checks of both levels fail, the top's level check with them, and
+  release 1.0 (its `signoff run --release` and the tag `v1.0`) has not
+  been made;
+- the hold ECO stage has not ended a repair clean since run 013, where its
+  route left 452 markers. Runs 015 and 016 met hold without it, and it
+  passed them through unchanged. Run 019 gave it run 016 with a raised
+  hold uncertainty: at its margin of 10 ps it repaired 4,541 endpoints
+  for a 13 ps miss and its route did not converge; at 2 ps it added 11
+  buffers for a 2 ps miss, but that route was cut off with the machine.
+  The margin stays at 10 ps until a run shows the smaller one routed
+  clean;
+- the hand-off timing model has no arcs from the resets to outputs, its
+  early library keeps the latest output slews, and its values are exact
+  only near the 4 fF port load (runs 017 and 018);
 - `m_axi_awprot[0]` hangs on a 30.9 fF route after its port buffer and
-  leaves the block with a 403 ps edge at SS at the 4 fF load, which the
-  hand-off model's output slew (42 ps) does not show (run 017); the port
-  buffers are placed for timing, not beside their pins.
+  leaves the block with a 403 ps edge at SS at the 4 fF load. The model
+  shows it since run 018, but the port buffers are placed for timing, not
+  beside their pins.
 
 ## Use
 
@@ -129,7 +139,11 @@ lane's detailed routing and the top's DRC. The lane and the top have their
 own build folders, and the top works from a lane release
 (`LANE_RELEASE`, by default `build/lane_release`), so that both can be run
 side by side. `SIGNOFF_RECORD=--record` writes the figures to
-`runs/signoff.csv`.
+`runs/signoff.csv`. Sign-off refuses `--record` together with `--release`
+(run 020): a release is `make signoff SIGNOFF_RECORD=--record`, a commit
+of `runs/signoff.csv`, and then `signoff run CONFIG --release` on each
+level's databases, the top's configuration being the one that
+`make signoff` chose.
 
 `make handoff NOTES_TOP_RUN=N NOTES_LANE_RUN=M` builds every hand-off view
 from the routed databases into `build/handoff` (GDS, L-shaped LEF, Liberty
