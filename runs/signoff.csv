@@ -14,15 +14,15 @@ fbc_encoder,synth_cells,11618
 fbc_encoder,timed_endpoints,18330
 fbc_encoder,wire_length_um,177994
 fbc_lane,bench_tile_interval,64
-fbc_lane,cell_area_um2,4992.47
+fbc_lane,cell_area_um2,5114.65
 fbc_lane,core_area_um2,12054.7
 fbc_lane,die_area_um2,12548.1
 fbc_lane,excepted_endpoints,0
 fbc_lane,exceptions,2
-fbc_lane,hold_slack_ns,0.002636
+fbc_lane,hold_slack_ns,0.01021
 fbc_lane,period_ns,1.111
-fbc_lane,power_mw,19.5553
-fbc_lane,setup_slack_ns,0.058715
-fbc_lane,synth_cells,29854
-fbc_lane,timed_endpoints,26636
-fbc_lane,wire_length_um,172132
+fbc_lane,power_mw,19.5936
+fbc_lane,setup_slack_ns,0.082891
+fbc_lane,synth_cells,29584
+fbc_lane,timed_endpoints,26604
+fbc_lane,wire_length_um,174403
