@@ -24,6 +24,8 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 018    hand-off early model, run 016        model, compare  --         --        --        --        --     --
 019    hold ECO margin on run 016           ECO route       --         --        --        --        --     --
 020    clean make signoff attempt           top route       --         --        --        --        --     --
+021    clean make signoff, --record         GDS, sign-off   +25.6      0         +2.0 ps   0         0      as runs 014 and 016
+022    clean make signoff, release 1.0      GDS, sign-off   +25.6      0         +2.0 ps   0         0      as runs 014 and 016
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are
