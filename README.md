@@ -35,7 +35,10 @@ for `fbc_lane` and for `fbc_encoder`, and every project script passed:
 flat timing, the scan shift of all chains at both levels, the four-state
 run, the IR sum, SRAM power, the SLVT share and the floorplan and bump
 checks. `signoff run --release` gave SIGNOFF PASS on each level's
-databases, and `make handoff` built every hand-off view from them.
+databases, and `make handoff NOTES_TOP_RUN=022 NOTES_LANE_RUN=022` built
+every hand-off view from them; its check of the integration notes'
+generated tables passes at `v1.0`, once those tables were regenerated
+from run 022 (they had named runs 016 and 014).
 Release 1.0 is the commit tagged `v1.0`; its RTL, constraints, flows,
 sign-off configurations and record are those of `0dd5fa7`, and the
 commits after `0dd5fa7` change only the README, the run records, the
@@ -56,8 +59,7 @@ measure what it does not (flat timing, scan shift, the IR sum across the
 levels, SRAM power, the SLVT share, the floorplans and the hand-off views).
 
 Every figure below is from run 022 at `0dd5fa7` unless the row names
-another run.
-The RTL was frozen at `6d354d3`; the lane's RTL changed once after that,
+another run. The RTL was frozen at `6d354d3`; the lane's RTL changed once after that,
 in `87d86c9`, when the 104 register bits that synthesis proves constant
 were removed (run 008).
 
