@@ -114,9 +114,12 @@ Open, none of them judged by sign-off (`signoff/pending` is empty):
   and it passed them through unchanged (`repair none`). Run 019 gave it
   run 016 with a raised hold uncertainty: at its margin of 10 ps it
   repaired 4,541 endpoints for a 13 ps miss and its route did not
-  converge; at 2 ps it added 11 buffers for a 2 ps miss, but that route
-  was cut off with the machine. The margin stays at 10 ps until a run
-  shows the smaller one routed clean;
+  converge. At 2 ps it added 11 buffers for a 2 ps miss, and run 023
+  routed that repair clean (0 markers in 20 minutes), but the stage's own
+  extraction after the route loses most of the `clk` and `pclk` port
+  nets' wire (RCX-0114), so its post-route hold figures are not valid and
+  the result has not been judged by sign-off. The margin stays at 10 ps
+  and the stage's extraction is to be mended;
 - the top's hold at FF is +2.0 ps in both modes, in sign-off and flat:
   met, with no margin for a different extraction;
 - the hand-off timing model has no arcs from the resets to outputs
