@@ -43,6 +43,23 @@ RESULT_PATTERNS = [
 ]
 
 
+# known unconstrained endpoints, {mode: {endpoint: start ports}}
+def read_listed(path):
+    listed = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, start=1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split(None, 3)
+            if len(fields) != 4 or not re.fullmatch(r"\w+", fields[0]):
+                raise ValueError(f"{path} line {number} is not 'mode endpoint starts reason'")
+            mode, endpoint, starts = fields[:3]
+            if endpoint in listed.setdefault(mode, {}):
+                raise ValueError(f"{path} line {number} lists {mode} {endpoint} again")
+            listed[mode][endpoint] = ",".join(sorted(starts.split(",")))
+    return listed
+
+
 def session(args, mode, corner, threads):
     run_dir = os.path.join(args.out, f"{mode}_{corner}")
     os.makedirs(run_dir, exist_ok=True)
@@ -63,10 +80,10 @@ def session(args, mode, corner, threads):
             status = "time-out"
         except OSError as error:
             status = f"not started ({error})"
-    return judge(run_dir, mode, corner, status, time.monotonic() - start)
+    return judge(run_dir, mode, corner, status, time.monotonic() - start, args.listed.get(mode, {}))
 
 
-def judge(run_dir, mode, corner, status, seconds):
+def judge(run_dir, mode, corner, status, seconds, listed):
     errors = []
     if status != 0:
         errors.append(f"session exit {status}")
@@ -100,8 +117,7 @@ def judge(run_dir, mode, corner, status, seconds):
     notes = []
     if values.get("allowed_unannotated", "none") != "none":
         notes.append(f"loads without parasitics allowed by FLAT_ALLOW_LOADS: {values['allowed_unannotated']}")
-    if "unconstrained" in values and int(values["unconstrained"]) > 0:
-        notes.append(f"{values['unconstrained']} unconstrained endpoints (see check_setup.rpt)")
+    errors += judge_unconstrained(run_dir, mode, values, listed, notes)
 
     misses = []
     for check in ("setup", "hold"):
@@ -112,6 +128,42 @@ def judge(run_dir, mode, corner, status, seconds):
     verdict = "ERROR" if errors else "FAIL" if misses else "PASS"
     return {"mode": mode, "corner": corner, "values": values, "errors": errors, "misses": misses, "notes": notes,
             "verdict": verdict, "seconds": seconds}
+
+
+# Every unconstrained endpoint must be listed for its mode with the ports that
+# its paths start from, and a max delay must bound each of those paths. A
+# listed endpoint that is no longer unconstrained fails too, so that the list
+# never hides a change.
+def judge_unconstrained(run_dir, mode, values, listed, notes):
+    errors = []
+    found = {}
+    try:
+        with open(os.path.join(run_dir, "unconstrained.tsv")) as stream:
+            for number, line in enumerate(stream, start=1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 4 or fields[2] not in ("0", "1") or not re.fullmatch(rf"{NUMBER}|none", fields[3]):
+                    errors.append(f"unconstrained.tsv line {number} unparsed: {line.strip()}")
+                    continue
+                starts = ",".join(sorted(fields[1].split(",")))
+                found[fields[0]] = [starts, *fields[2:]]
+    except OSError as error:
+        return [f"no table of unconstrained endpoints: {error}"]
+    if "unconstrained" in values and int(values["unconstrained"]) != len(found):
+        errors.append(f"unconstrained.tsv has {len(found)} endpoints, check_setup.rpt {values['unconstrained']}")
+    for endpoint, (starts, bounded, slack) in sorted(found.items()):
+        if endpoint not in listed:
+            errors.append(f"unconstrained endpoint {endpoint} is not listed (paths from {starts})")
+        elif bounded != "1":
+            errors.append(f"listed endpoint {endpoint} is not bounded by a max delay on every path (paths from {starts})")
+        elif starts != listed[endpoint]:
+            errors.append(f"listed endpoint {endpoint} has paths from {starts}, listed from {listed[endpoint]}")
+    for endpoint in sorted(set(listed) - set(found)):
+        errors.append(f"listed endpoint {endpoint} is no longer unconstrained in {mode}")
+    if found and not errors:
+        worst = min(float(slack) for _, _, slack in found.values())
+        notes.append(f"{len(found)} unconstrained endpoints, all listed and bounded by a max delay, "
+                     f"worst slack {worst:.1f} ps (see unconstrained.tsv)")
+    return errors
 
 
 def value_ok(key, value):
@@ -148,6 +200,8 @@ parser.add_argument("--lane-netlist", required=True)
 parser.add_argument("--top-spef", required=True)
 parser.add_argument("--lane-spef", required=True)
 parser.add_argument("--platform", required=True, help="the ASAP7 platform folder of ORFS")
+parser.add_argument("--unconstrained", default="flow/common/flat_unconstrained.txt",
+                    help="the known unconstrained endpoints of each mode, each with its reason")
 parser.add_argument("--out", default="build/flat_timing")
 parser.add_argument("--modes", default="func scan_shift")
 parser.add_argument("--corners", default="slow fast")
@@ -169,6 +223,12 @@ if missing:
         print(f"ERROR missing input {path}")
     sys.exit(1)
 
+try:
+    args.listed = read_listed(args.unconstrained)
+except (OSError, ValueError) as error:
+    print(f"ERROR {error}")
+    sys.exit(1)
+
 pairs = [(mode, corner) for mode in args.modes.split() for corner in args.corners.split()]
 if not pairs:
     print("ERROR no mode or no corner to run")
@@ -179,7 +239,8 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
     runs = list(pool.map(lambda pair: session(args, *pair, threads), pairs))
 
 text = (f"top {args.top_netlist}\n    {args.top_spef}\n"
-        f"lane {args.lane_netlist}\n    {args.lane_spef}\n\n" + summary(runs))
+        f"lane {args.lane_netlist}\n    {args.lane_spef}\n"
+        f"known unconstrained endpoints {args.unconstrained}\n\n" + summary(runs))
 with open(summary_file, "w") as stream:
     stream.write(text)
 print(text, end="")

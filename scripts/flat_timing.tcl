@@ -246,20 +246,69 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # untimed logic
 check_setup -verbose -no_clock -unconstrained_endpoints > $out/check_setup.rpt
 set counts {unconstrained 0 unclocked 0}
+set section ""
+set unconstrained {}
 set channel [open $out/check_setup.rpt]
 while {[gets $channel line] >= 0} {
   if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
     dict set counts unconstrained $count
+    set section unconstrained
   } elseif {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
     dict set counts unclocked $count
-  } elseif {![regexp {^  \S+$} $line] && ![regexp {^Warning 1010: No common period} $line] && $line ne ""} {
+    set section unclocked
+  } elseif {[regexp {^  (\S+)$} $line -> name] && $section ne ""} {
+    if {$section eq "unconstrained"} {
+      lappend unconstrained $name
+    }
+  } elseif {![regexp {^Warning 1010: No common period} $line] && $line ne ""} {
     fail "unparsed line in $out/check_setup.rpt: $line"
   }
 }
 close $channel
+if {[llength $unconstrained] != [dict get $counts unconstrained]} {
+  fail "$out/check_setup.rpt names [llength $unconstrained] unconstrained endpoints against its count [dict get $counts unconstrained]"
+}
 dict for {key count} $counts {
   record $key $count
 }
+
+# bounds of the unconstrained endpoints
+# check_setup counts a setup check without a clocked arrival as unconstrained,
+# even where a max delay from an input port bounds every path into it. Each
+# such endpoint is written with the ports that its paths start from, whether
+# every path is bounded, and its worst slack, for flat_timing.py to hold
+# against the list of known endpoints.
+set table [open $out/unconstrained.tsv w]
+foreach name $unconstrained {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    fail "unknown endpoint $name in $out/check_setup.rpt"
+  }
+  set starts {}
+  set bounded 1
+  set worst none
+  foreach end [find_timing_paths -to $pin -path_delay max -unconstrained -group_path_count 1000 \
+                 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    dict set starts [get_full_name [get_property $end startpoint]] {}
+    if {![$end is_path_delay]} {
+      set bounded 0
+      continue
+    }
+    set slack [ps [$end slack]]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {![dict size $starts]} {
+    set bounded 0
+    dict set starts none {}
+  }
+  puts $table [join [list $name [join [lsort [dict keys $starts]] ,] $bounded $worst] \t]
+}
+close $table
 
 # slack
 set check_names {max setup min hold}

@@ -14,6 +14,7 @@ FLAT_DIR     ?= build/flat_timing
 FLAT_MODES   ?= func scan_shift
 FLAT_CORNERS ?= slow fast
 FLAT_JOBS    ?= 2
+FLAT_UNCONSTRAINED ?= flow/common/flat_unconstrained.txt
 
 .PHONY: flat-timing
 
@@ -23,7 +24,7 @@ FLAT_ALLOW_LOADS ?=
 flat-timing:
 	cd $(FLAT_ROOT) && FLAT_ALLOW_LOADS='$(FLAT_ALLOW_LOADS)' $(PYTHON) scripts/flat_timing.py \
 	  --top-netlist $(TOP_NETLIST) --lane-netlist $(RELEASE_NETLIST) \
-	  --top-spef $(TOP_SPEF) --lane-spef $(LANE_SPEF) \
+	  --top-spef $(TOP_SPEF) --lane-spef $(LANE_SPEF) --unconstrained $(FLAT_UNCONSTRAINED) \
 	  --platform $(FLAT_FLOW_HOME)/platforms/asap7 --out $(FLAT_DIR) \
 	  --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' --jobs $(FLAT_JOBS) \
 	  $(if $(filter 1,$(FLAT_ALLOW_MISS)),--allow-miss)
