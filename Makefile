@@ -26,6 +26,7 @@ bench:
 -include flow/lane/views.mk
 -include flow/top/top.mk
 -include flow/top/eco.mk
+-include flow/top/bumps.mk
 -include flow/handoff/*.mk
 
 # continuous integration: the function checks and the flow side by side

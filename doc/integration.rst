@@ -10,7 +10,7 @@ spine logic and the thermal and voltage sensor (``fbc_sensor``), which the
 analog team delivers. The outline is an L. The upper-right notch belongs to
 the memory controller's write-queue partition.
 
-Figures that follow the layout (coordinates, bumps, clock insertion, static
+Figures that follow the layout (coordinates, bumps, clock insertion, reset delays, static
 drop and chain lengths) come from generated tables, each of which names the
 run it was taken from. ``make handoff`` builds the views and regenerates
 these tables from the release run's databases.
@@ -125,6 +125,17 @@ two-flop synchronizer in its own domain, so the SoC needs no timing on
 either edge. ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
 ``m_axi_bready`` are gated with ``rst_n`` and fall as soon as it is
 asserted, without waiting for a clock edge.
+
+The hand-off timing model has no arcs from either reset. The block's
+constraints bound each reset with a maximum delay of one period of its own
+clock, because it is asserted asynchronously, and ``write_timing_model``
+builds no input to output arc for a path under such a bound. The delays
+from ``rst_n`` to the outputs that it gates are therefore measured on the
+routed block at each corner and given below. ``presetn`` reaches the
+outputs only through registers on ``pclk``, so they follow it at a clock
+edge, with the model's clock to output arcs.
+
+.. include:: generated/reset_outputs.rst
 
 The memory controller is not reset with the block. ``rst_n`` may therefore
 be asserted only together with the controller's reset, or while STATUS.IDLE
@@ -273,8 +284,9 @@ file                                   holds                                    
 ``fbc_lane*``                          the lane's abstract, timing models at WC, TC and BC, GDS,
                                        netlist, parasitics at each corner, and its budget SDC of
                                        each mode
-``sensor/``                            the sensor's abstract, timing models at ss, tt and ff, a           the sensor's layout
-                                       black-box netlist model and a behavioural simulation model
+``sensor/``                            the sensor's abstract, its keep-out file, timing models at ss,     the sensor's layout
+                                       tt and ff, a black-box netlist model and a behavioural
+                                       simulation model
 =====================================  =================================================================  ================================================
 
 The sensor's cell ``fbc_sensor`` stands in the GDS by name and is empty,
@@ -314,10 +326,12 @@ figure                                      where the views carry it
 ==========================================  ==========================================================
 24 x 18 um                                  LEF SIZE, Liberty area 432 um2
 signal pins on the south edge               LEF, on M7, 0.032 x 0.256 um, every 1.28 um
-no cells within 6 um                        the top's placement blockage, since the LEF has no keep-out
-no signal routing on M1 to M5               LEF obstructions on M1 to M5 over the cell, and the
-                                            top's routing blockages over the keep-out
-no core strap over it or its keep-out       the top's grid, which leaves a hole there
+no cells within 6 um                        ``fbc_sensor_keepout.tcl``: a placement blockage over the
+                                            cell and its 6 um halo, and the rows cut there
+no signal routing on M1 to M5               LEF obstructions on M1 to M5 over the cell, and
+                                            ``fbc_sensor_keepout.tcl`` over the cell and its halo
+no core strap over it or its keep-out       the grid of the flow that places it, which must leave a
+                                            hole there
 own supply at core voltage and bump         ``VDD_SENSOR`` and ``VSS`` pins on M6 in the LEF, and
                                             ``VDD_SENSOR`` at 0.63, 0.7 and 0.77 V in the Liberty
 1.5 mW                                      Liberty leakage power on ``VDD_SENSOR``
@@ -325,6 +339,20 @@ inputs 300 ps setup and 100 ps hold         ``enable``, ``start`` and ``channel`
 on ``pclk``                                 which the block drives from ``pclk``
 outputs valid 0.2 to 1.6 ns after the edge  ``done`` and ``value`` from ``clk``
 ==========================================  ==========================================================
+
+LEF cannot carry a keep-out beyond the cell's SIZE, so the halo travels
+beside the LEF in ``sensor/fbc_sensor_keepout.tcl``. The file defines the
+OpenROAD procedure ``fbc_sensor_keepout``, which is called with the name of
+a placed ``fbc_sensor`` instance after the macro is placed and before the
+standard cells and taps are. From the instance's placed box it makes a hard
+placement blockage over the cell and 6 um around it, cuts the rows that
+cross that box, and obstructs M1 to M5 over the same box. The placed box
+already follows the orientation and the halo is the same on every side, so
+the procedure serves any orientation. The core grid must still leave the
+box free on M6 to M9, which the block's own flow does with obstructions
+that it removes once the grid is built. ``make handoff`` applies the
+delivered file to the routed top with the top's own keep-out taken off,
+and it must give the same blockage, obstructions and rows.
 
 The three Liberty files differ only in their operating conditions, because
 the figures hold at every corner. The output window is written as two arcs,

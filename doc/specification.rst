@@ -762,12 +762,31 @@ never joined to ``VDD``.
 The static drop of 3% on each rail is shared as 1% inside a lane and 2% at
 the top, because the two add. At 0.7 V the top's share is 14 mV for a load
 of about 117 mA. The supplies are fed at source points under each bump's
-pad. Bumps stand on a 43.2 um lattice, ``VDD`` and ``VSS`` in a
-checkerboard, each centred on a crossing of its own net's M8 and M9 straps,
-and only where both straps run the pad's length (23 ``VDD`` and 21 ``VSS``
-bumps). The sensor has one bump over its own grid. Each 16 um pad feeds its
-net's M9 straps at points 2 um apart, so its middle point sits on the
-crossing's via array.
+pad. The SoC's bumps stand on one lattice of 43.2 um pitch, ``VDD`` and
+``VSS`` in a checkerboard, starting a quarter pitch inside the core's lower
+left corner. The M8 and M9 pitches divide 43.2 um, and the ``VSS`` straps
+run 2 um west and south of the ``VDD`` straps, so no lattice can centre both
+nets on their own crossings. The lattice is the one on which every ``VSS``
+site is centred on a ``VSS`` crossing, and every ``VDD`` pad covers the
+``VDD`` crossing 2 um north-east of its centre. ``VSS`` keeps the centred
+pads because it has the smaller margin, 1.81% of the top's 2% against 1.41%
+for ``VDD`` in run 027. A site carries a bump only where its 16 um pad lies
+inside the die, clear of the notch and of the sensor's keep-out, and covers
+a via array of its own net (20 ``VDD`` and 21 ``VSS`` bumps). Each pad feeds
+the M9 straps of its net under it at points 2 um apart, counted from the
+pad's edge, so that a point falls on each crossing under the pad. The
+sensor has one bump over the middle of its own grid, off the lattice,
+because no lattice site lies over that grid.
+
+Release 1.0 was signed off with each bump centred on the nearest crossing
+of its own net (23 ``VDD`` and 21 ``VSS`` bumps). That put every ``VDD``
+bump 2 um north-east of the lattice and moved ten bumps by a strap pitch or
+more at the west and top edges and beside the sensor. Release 1.1 puts
+every bump on the lattice. The ``VDD`` bumps move 2 um west and south, the
+displaced bumps return to their sites, and the three ``VDD`` bumps of the
+top row are dropped, because their sites lie too close to the die's top
+edge for a pad. The top's ``VDD`` drop rises from 1.41% to 1.49% and the
+``VSS`` drop stays at 1.81% (run 027).
 
 Clock tree
 ~~~~~~~~~~

@@ -26,7 +26,9 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 020    clean make signoff attempt           top route       --         --        --        --        --     --
 021    clean make signoff, --record         GDS, sign-off   +25.6      0         +2.0 ps   0         0      as runs 014 and 016
 022    clean make signoff, release 1.0      GDS, sign-off   +25.6      0         +2.0 ps   0         0      as runs 014 and 016
-023    hold ECO at 2 ps margin, run 022     ECO route       --         --        not valid --        0      11 buffers
+023    hold ECO at 2 ps margin, run 022     ECO route       --         --        invalid   --        0      11 buffers
+025    flat timing's unconstrained ends     flat timing     --         --        --        --        --     --
+027    bumps, sensor keep-out, resets       drop, keep-out  --         --        --        --        --     --
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are

@@ -125,6 +125,40 @@ bad_odb top_sensor_halo sensor_halo "$top_odb" &&
 bad_odb top_high_wire high_wire "$top_odb" &&
   fails top_high_wire top_floorplan '^FAIL 1 signal nets above M7 clk' top_check "$work/top_high_wire.odb"
 
+# bumps on the SoC's lattice
+# CI builds no floorplan, so the synthetic top with the top grid's M8 and M9
+# straps stands in. The plan of release 1.0, each bump on its own net's
+# crossing, is no lattice plan, and neither is a lattice plan with one bump
+# moved onto its crossing.
+bumps_check() {
+  timeout 300 python3 scripts/check_bumps.py "$1" "$2" "$work/bumps_check"
+}
+bumps_odb=$work/bumps_synthetic.odb
+if BASE_ODB=$work/top_synthetic.odb OUT_ODB=$bumps_odb timeout 300 openroad -exit -no_splash \
+    scripts/negatives/bumps_synthetic.tcl > "$work/bumps_synthetic.build.log" 2>&1 &&
+    BUMPS_LATTICE=1 BUMPS_ODB=$bumps_odb BUMPS_OUT=$work/bumps_lattice.toml timeout 300 \
+      openroad -exit -no_splash scripts/bumps.tcl >> "$work/bumps_synthetic.build.log" 2>&1 &&
+    BUMPS_ODB=$bumps_odb BUMPS_OUT=$work/bumps_crossing.toml timeout 300 \
+      openroad -exit -no_splash scripts/bumps.tcl >> "$work/bumps_synthetic.build.log" 2>&1; then
+  passes bumps bumps_check "$bumps_odb" "$work/bumps_lattice.toml"
+  fails bumps_crossing bumps '^FAIL .*bumps_crossing\.toml differs from the lattice bumps of' \
+    bumps_check "$bumps_odb" "$work/bumps_crossing.toml"
+  sed '/^# VDD bump centres: /s/^# VDD bump centres: 11\.880 11\.880,/# VDD bump centres: 13.880 13.880,/' \
+    "$work/bumps_lattice.toml" > "$work/bumps_off_lattice.toml"
+  fails bumps_off_lattice bumps '^FAIL VDD bump at \(13\.880, 13\.880\) is off the lattice' \
+    bumps_check "$bumps_odb" "$work/bumps_off_lattice.toml"
+else
+  miss bumps_synthetic "the synthetic bump floorplan was not built, see $work/bumps_synthetic.build.log"
+fi
+
+# the sensor's keep-out file against the top's own keep-out
+keepout_check() {
+  KEEPOUT_ODB=$1 KEEPOUT_TCL=$2 timeout 300 openroad -exit -no_splash scripts/check_sensor_keepout.tcl
+}
+passes sensor_keepout keepout_check "$top_odb" views/fbc_sensor_keepout.tcl
+sed 's/microns_to_dbu 6\.0/microns_to_dbu 5.0/' views/fbc_sensor_keepout.tcl > "$work/keepout_5um.tcl"
+fails keepout_5um sensor_keepout '^FAIL blockages: 1 of the flow.s missing' keepout_check "$top_odb" "$work/keepout_5um.tcl"
+
 # hand-off views
 # HANDOFF_ODB and HANDOFF_GDS name a routed top and its GDS. CI routes none,
 # so the synthetic top with supply straps and a GDS made for it stand in.
@@ -221,6 +255,26 @@ passes ir_sum ir_check "$tables/ir_lane_good.json" "$tables/ir_top_good.json"
 fails ir_lane_over ir_sum '^FAIL VDD +lane 1\.250%' ir_check "$tables/ir_lane_over.json" "$tables/ir_top_good.json"
 fails ir_no_sensor ir_sum '^FAIL VDD_SENSOR +no figure at the top' ir_check "$tables/ir_lane_good.json" "$tables/ir_top_no_sensor.json"
 
+# flat timing's known unconstrained endpoints
+# CI times no flat design, so a stand-in for sta writes each session's
+# results from the committed list, and FLAT_CASE breaks them in func.
+flat_inputs=$work/flat_inputs
+mkdir -p "$flat_inputs"
+for name in top.v lane.v top.spef lane.spef; do
+  echo stand-in > "$flat_inputs/$name"
+done
+flat_check() {
+  FLAT_CASE=$1 FLAT_UNCONSTRAINED=flow/common/flat_unconstrained.txt timeout 300 python3 scripts/flat_timing.py \
+    --sta scripts/negatives/flat_sta.py --platform "$flat_inputs" \
+    --top-netlist "$flat_inputs/top.v" --lane-netlist "$flat_inputs/lane.v" \
+    --top-spef "$flat_inputs/top.spef" --lane-spef "$flat_inputs/lane.spef" \
+    --unconstrained flow/common/flat_unconstrained.txt --out "$work/flat_$1"
+}
+passes flat_timing flat_check good
+fails flat_unlisted flat_timing '^ERROR func slow: unconstrained endpoint \S+ is not listed' flat_check unlisted
+fails flat_stale flat_timing '^ERROR func slow: listed endpoint \S+ is no longer unconstrained in func' flat_check stale
+fails flat_unbounded flat_timing '^ERROR func slow: listed endpoint \S+ is not bounded by a max delay on every path' flat_check unbounded
+
 # integration notes' tables
 pin_table() {
   TOP_ODB=$1 TOP_RUN=000 PINS_RST=$2/pins.rst OUTLINE_RST=$2/outline.rst \
@@ -269,6 +323,17 @@ if [ "$(grep -c -x -F -- "$reset_line" "$regs")" -eq 1 ]; then
 else
   miss xcheck_reset "rtl/fbc_apb_regs.sv has no single line '$reset_line' to remove"
 fi
+
+# reset to output table
+# A corner whose table holds no path from rst_n must fail the table.
+reset_table() {
+  timeout 60 python3 flow/handoff/reset_table.py --run 000 --gated rst_n --registered presetn --out "$work/$1.rst" \
+    "SS:$2" "TT:$2" "FF:$2"
+}
+printf 'reset\toutput\tedge\tmin_ps\tmax_ps\nrst_n\ts_axis_tready\tfall\t250.00\t290.00\n' > "$work/resets_good.tsv"
+printf 'reset\toutput\tedge\tmin_ps\tmax_ps\n' > "$work/resets_none.tsv"
+passes reset_table reset_table resets_good "$work/resets_good.tsv"
+fails reset_table_none reset_table '^FAIL rst_n reaches no output' reset_table resets_none "$work/resets_none.tsv"
 
 # timing model against the routed block
 # CI builds no model, so stand-in port tables are compared. HANDOFF_DIR,
@@ -334,6 +399,21 @@ if [ -n "${HANDOFF_DIR:-}" ]; then
       read_back_check "$work/fbc_encoder_func.sdc" "$work/fbc_encoder_SS_cut.spef"
   else
     miss spef_cut "the cut SPEF was not built, see $work/spef_cut.build.log"
+  fi
+
+  # reset_check GATED REGISTERED SPEF: the reset delays of the routed top at SS
+  reset_check() {
+    env "${handoff_env[@]}" TOP_ODB="${HANDOFF_ODB:-build/top/eco/7_eco.odb}" TOP_SDC=flow/top/fbc_encoder.sdc \
+      RESETS_GATED="$1" RESETS_REGISTERED="$2" TOP_SPEF="$3" RESET_TABLE="$work/resets_SS.tsv" \
+      timeout 300 openroad -exit -no_splash -threads 4 flow/handoff/reset_outputs.tcl
+  }
+  passes reset_outputs reset_check rst_n presetn "$HANDOFF_DIR/fbc_encoder_SS.spef"
+  # presetn acts only through registers, so as a gated reset it reaches no output
+  fails reset_presetn reset_outputs 'reset_outputs: presetn reaches no output at SS' \
+    reset_check presetn rst_n "$HANDOFF_DIR/fbc_encoder_SS.spef"
+  if [ -f "$work/fbc_encoder_SS_cut.spef" ]; then
+    fails reset_spef_cut reset_outputs 'read_checked_spef: 1 drivers only partly annotated' \
+      reset_check rst_n presetn "$work/fbc_encoder_SS_cut.spef"
   fi
 fi
 

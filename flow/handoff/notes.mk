@@ -16,6 +16,12 @@ PYTHON             ?= python3
 NOTES_TOP_RUN  ?=
 NOTES_LANE_RUN ?=
 
+# reset to output delays, which the timing model leaves out; rst_n gates
+# outputs on its own, presetn acts only through registers
+NOTES_RESETS_GATED      ?= rst_n
+NOTES_RESETS_REGISTERED ?= presetn
+NOTES_RESET_WORK        ?= $(HANDOFF_DIR)/work/resets
+
 .PHONY: handoff-notes handoff-notes-check
 
 # the notes with their tables regenerated from the release databases
@@ -30,6 +36,18 @@ handoff-notes:
 	  TOP_CHAINS=$(NOTES_TOP_CHAINS) LANE_CHAINS=$(NOTES_LANE_CHAINS) BUMPS=$(NOTES_BUMPS) \
 	  TOP_RUN=$(NOTES_TOP_RUN) LANE_RUN=$(NOTES_LANE_RUN) NOTES_DIR=$(NOTES_DOC)/generated \
 	  $(PYTHON) scripts/integration_figures.py
+	cd $(NOTES_ROOT) && mkdir -p $(NOTES_RESET_WORK)
+	$(foreach corner,SS TT FF,\
+	  cd $(NOTES_ROOT) && HANDOFF_ROOT=$(NOTES_ROOT) HANDOFF_WORK=$(NOTES_RESET_WORK) LANE_RELEASE=$(HANDOFF_LANE) \
+	    TOP_ODB=$(NOTES_TOP_ODB) TOP_SPEF=$(HANDOFF_TOP_SPEF_$(corner)) TOP_SDC=$(HANDOFF_TOP_SDC) HANDOFF_CORNER=$(corner) \
+	    RESETS_GATED='$(NOTES_RESETS_GATED)' RESETS_REGISTERED='$(NOTES_RESETS_REGISTERED)' \
+	    RESET_TABLE=$(NOTES_RESET_WORK)/resets_$(corner).tsv \
+	    openroad -exit -no_splash -threads 4 flow/handoff/reset_outputs.tcl > $(NOTES_RESET_WORK)/resets_$(corner).log 2>&1 || \
+	    { tail -20 $(NOTES_RESET_WORK)/resets_$(corner).log; exit 1; };)
+	cd $(NOTES_ROOT) && $(PYTHON) flow/handoff/reset_table.py --run $(NOTES_TOP_RUN) \
+	  $(foreach reset,$(NOTES_RESETS_GATED),--gated $(reset)) $(foreach reset,$(NOTES_RESETS_REGISTERED),--registered $(reset)) \
+	  --out $(NOTES_DOC)/generated/reset_outputs.rst \
+	  $(foreach corner,SS TT FF,$(corner):$(NOTES_RESET_WORK)/resets_$(corner).tsv)
 	cd $(NOTES_ROOT) && cp doc/integration.rst $(NOTES_DOC)/
 
 # the committed tables must be those of the release
