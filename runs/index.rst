@@ -27,6 +27,7 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 021    clean make signoff, --record         GDS, sign-off   +25.6      0         +2.0 ps   0         0      as runs 014 and 016
 022    clean make signoff, release 1.0      GDS, sign-off   +25.6      0         +2.0 ps   0         0      as runs 014 and 016
 023    hold ECO at 2 ps margin, run 022     ECO route       --         --        invalid   --        0      11 buffers
+024    hold ECO port fix, run 023's case    ECO, timing     +25.4      0         +2.0 ps   --        0      11 buffers
 025    flat timing's unconstrained ends     flat timing     --         --        --        --        --     --
 027    bumps, sensor keep-out, resets       drop, keep-out  --         --        --        --        --     --
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================

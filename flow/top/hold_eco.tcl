@@ -9,20 +9,35 @@ proc ps {seconds} {
   format %.1f [sta::time_sta_ui $seconds]
 }
 
-# worst hold and setup of every mode and corner, in ps, with the worst hold
-# endpoints written to a file
+# worst hold and setup of every mode and corner, in ps, and the worst hold
+# endpoint, with the worst hold endpoints written to a file
 proc worst_slacks {file} {
   close [open $file w]
   set found {}
   foreach scene [sta::scenes] {
+    sta::redirect_string_begin
+    report_checks -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1 -format end
+    set text [sta::redirect_string_end]
     set channel [open $file a]
     puts $channel "scene $scene"
+    puts -nonewline $channel $text
     close $channel
-    report_checks -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1 -format end >> $file
-    dict set found $scene [list [ps [sta::worst_slack_scene $scene min]] [ps [sta::worst_slack_scene $scene max]]]
+    set worst ""
+    foreach {line endpoint slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((?:MET|VIOLATED)\)$} $text] {
+      if {$worst eq "" || $slack < $lowest} {
+        set worst $endpoint
+        set lowest $slack
+      }
+    }
+    if {$worst eq ""} {
+      error "hold_eco: no hold endpoint read from the report of $scene"
+    }
+    dict set found $scene [list [ps [sta::worst_slack_scene $scene min]] [ps [sta::worst_slack_scene $scene max]] $worst]
   }
   return $found
 }
+
+source [file dirname [info script]]/open_ports.tcl
 
 set in_odb $::env(ECO_IN_ODB)
 set out_odb $::env(ECO_OUT_ODB)
@@ -77,6 +92,10 @@ dict for {corner names} $corners {
 
 read_db $in_odb
 set block [ord::get_db_block]
+set open [open_ports $block]
+if {[llength $open]} {
+  error "hold_eco: port nets of $in_odb miss their pins: [lmap net $open {$net getName}]"
+}
 foreach pattern [setting DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}] {
   set cells [get_lib_cells -quiet $pattern]
   if {[llength $cells]} {
@@ -168,11 +187,11 @@ if {!$missed} {
   puts $report "cells added        0"
   puts $report "nets rerouted      0"
   puts $report ""
-  puts $report [format "%-12s %-8s %10s %10s" mode corner "hold (ps)" "setup (ps)"]
+  puts $report [format "%-12s %-8s %10s %10s  %s" mode corner "hold (ps)" "setup (ps)" "worst hold endpoint"]
   foreach {mode sdc} $modes {
     foreach corner [dict keys $corners] {
-      lassign [dict get $before ${mode}_$corner] hold_before setup_before
-      puts $report [format "%-12s %-8s %10s %10s" $mode $corner $hold_before $setup_before]
+      lassign [dict get $before ${mode}_$corner] hold_before setup_before endpoint
+      puts $report [format "%-12s %-8s %10s %10s  %s" $mode $corner $hold_before $setup_before $endpoint]
     }
   }
   close $report
@@ -285,13 +304,31 @@ global_route -end_incremental
 # On a routed block, detailed_route can stop with DRT-1231 at a pin of a net
 # that was never touched. Such nets lose their wires too and the route is run
 # again.
+# From its fourth iteration the router may rip up every net of a routing
+# window, not only the nets that lost their wires, and it routes a port net
+# again without reaching its pin, which is off the routing grid (DRT-0421).
+# On run 023 that left clk and pclk open at their pins. A port net that misses
+# its pin loses its wire and is routed again from scratch.
 set route_started [clock seconds]
 set attempt 1
 while {1} {
   set log $stem.route_$attempt.log
   set route [list detailed_route -output_drc $stem.route_drc.rpt -verbose 1]
   if {![catch {tee -file $log $route} message]} {
-    break
+    set open [open_ports $block]
+    if {![llength $open]} {
+      break
+    }
+    if {$attempt >= 3} {
+      error "hold_eco: port nets still miss their pins after attempt $attempt: [lmap net $open {$net getName}]"
+    }
+    foreach net $open {
+      puts "hold_eco: [$net getName] misses its port pin, so it is routed again"
+      dict set rerouted [$net getName] $net
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr attempt
+    continue
   }
   set channel [open $log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
@@ -338,7 +375,20 @@ if {$extract} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [setting RCX_RULES $platform/rcx_patterns.rules]
+  tee -file $stem.extract.log [list extract_parasitics -ext_model_file [setting RCX_RULES $platform/rcx_patterns.rules]]
+
+  # A net whose wire does not start at a pin loses most of its wire in the
+  # extraction (RCX-0114), so any warning of the extraction stops the stage.
+  set channel [open $stem.extract.log]
+  set text [read $channel]
+  close $channel
+  if {![regexp {RCX-0045\] Extract \d+ nets} $text]} {
+    error "hold_eco: no end of extraction in $stem.extract.log"
+  }
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) RCX-\d+\].*$} $text]
+  if {[llength $warnings]} {
+    error "hold_eco: the extraction after the route warned, so its parasitics are not used\n[join $warnings \n]"
+  }
   write_spef $stem.spef
   foreach corner [dict keys $corners] {
     read_spef -name $corner $stem.spef
@@ -376,12 +426,12 @@ puts $report "drc markers        $markers"
 puts $report "antenna nets       $antenna_nets"
 puts $report "total              [format %.1f [expr {([clock seconds] - $started) / 60.0}]] min"
 puts $report ""
-puts $report [format "%-12s %-8s %10s %10s %10s %10s" mode corner "hold (ps)" after "setup (ps)" after]
+puts $report [format "%-12s %-8s %10s %10s %10s %10s  %s" mode corner "hold (ps)" after "setup (ps)" after "worst hold endpoint after"]
 foreach {mode sdc} $modes {
   foreach corner [dict keys $corners] {
     lassign [dict get $before ${mode}_$corner] hold_before setup_before
-    lassign [dict get $after ${mode}_$corner] hold_after setup_after
-    puts $report [format "%-12s %-8s %10s %10s %10s %10s" $mode $corner $hold_before $hold_after $setup_before $setup_after]
+    lassign [dict get $after ${mode}_$corner] hold_after setup_after endpoint
+    puts $report [format "%-12s %-8s %10s %10s %10s %10s  %s" $mode $corner $hold_before $hold_after $setup_before $setup_after $endpoint]
   }
 }
 close $report
