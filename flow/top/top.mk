@@ -17,10 +17,14 @@ TOP_ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_ORFS = $(call TOP_ORFS_AT,4)
 
 # Redone when the content of an input changes, as for the lane; the lane's
-# abstract and timing views are inputs of the top.
-TOP_INPUTS := $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv $(TOP_ROOT)/flow/top/config.mk $(TOP_ROOT)/flow/top/*.tcl \
-  $(TOP_ROOT)/flow/top/*.sdc $(TOP_ROOT)/flow/common/*.tcl \
-  $(TOP_ROOT)/views/* $(LANE_RELEASE)/*))
+# abstract and timing views are inputs of the top. The ECO stages after the
+# routed top and the sensor's keep-out view, which the flow does not read,
+# are no inputs.
+TOP_NOT_INPUTS := $(addprefix $(TOP_ROOT)/,flow/top/hold_eco.tcl flow/top/port_eco.tcl flow/top/open_ports.tcl \
+  views/fbc_sensor_keepout.tcl)
+TOP_INPUTS := $(filter-out $(TOP_NOT_INPUTS),$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv $(TOP_ROOT)/flow/top/config.mk \
+  $(TOP_ROOT)/flow/top/*.tcl $(TOP_ROOT)/flow/top/*.sdc $(TOP_ROOT)/flow/common/*.tcl \
+  $(TOP_ROOT)/views/* $(LANE_RELEASE)/*)))
 TOP_DIGEST := $(shell cat $(TOP_INPUTS) | md5sum | cut -c1-32)
 TOP_STAMP   = $(TOP_WORK)/inputs.md5
 
