@@ -298,6 +298,13 @@ dict for {name net} $rerouted {
     odb::dbWire_destroy $wire
   }
 }
+# The pins on the notch's lower edge are reached only through the 1 um strip
+# between lane 3 and the die's edge. At the flow's adjustment of 0.25 the
+# global route sent six of those nets round lane 3 (440 um, 1.7 ns at SS),
+# so the nets routed again get the tracks without the adjustment. Every
+# other net keeps its detailed route.
+set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER M2]-[setting MAX_ROUTING_LAYER M7] \
+  [setting PORT_ECO_LAYER_ADJUSTMENT 0]
 global_route
 
 # timing after the edit, on the same estimate
@@ -384,7 +391,7 @@ write_verilog -remove_cells [dict keys $physical] $stem.v
 
 set report [open $stem.rpt w]
 puts $report "input              $in_odb"
-puts $report "ports mended       [dict size $edits]"
+puts $report "ports listed       [dict size $edits]"
 puts $report "buffers added      [dict size $added] ($buffer_cell)"
 puts $report "tie cells moved    [dict size $moved]"
 puts $report "inputs left        [dict size $skipped] (no row within $reach_um um of the pin: [join [lmap {port reach} $skipped {string cat "$port $reach um"}] {, }])"
