@@ -29,7 +29,9 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 023    hold ECO at 2 ps margin, run 022     ECO route       --         --        invalid   --        0      11 buffers
 024    hold ECO port fix, run 023's case    ECO, timing     +25.4      0         +2.0 ps   --        0      11 buffers
 025    flat timing's unconstrained ends     flat timing     --         --        --        --        --     --
+026    ports ECO on release 1.0's top       GDS, sign-off   +26.2      0         +1.9 ps   0         0      89 buffers, 13 ties
 027    bumps, sensor keep-out, resets       drop, keep-out  --         --        --        --        --     --
+028    clean rebuild, stopped at ports ECO  hold ECO        --         --        --        --        --     as run 022
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are

@@ -13,6 +13,20 @@ fbc_encoder,setup_slack_ns,0.02564
 fbc_encoder,synth_cells,11552
 fbc_encoder,timed_endpoints,18344
 fbc_encoder,wire_length_um,177699
+fbc_encoder-ports,bench_tile_interval,64
+fbc_encoder-ports,cell_area_um2,2603.32
+fbc_encoder-ports,core_area_um2,91023.3
+fbc_encoder-ports,die_area_um2,92337.8
+fbc_encoder-ports,excepted_endpoints,2000
+fbc_encoder-ports,exceptions,24
+fbc_encoder-ports,hold_slack_ns,0.001862
+fbc_encoder-ports,max_delays_ns,16.111
+fbc_encoder-ports,period_ns,1.111
+fbc_encoder-ports,power_mw,83.593
+fbc_encoder-ports,setup_slack_ns,0.026164
+fbc_encoder-ports,synth_cells,11552
+fbc_encoder-ports,timed_endpoints,18344
+fbc_encoder-ports,wire_length_um,177535
 fbc_lane,bench_tile_interval,64
 fbc_lane,cell_area_um2,5114.65
 fbc_lane,core_area_um2,12054.7
