@@ -10,6 +10,20 @@ spine logic and the thermal and voltage sensor (``fbc_sensor``), which the
 analog team delivers. The outline is an L. The upper-right notch belongs to
 the memory controller's write-queue partition.
 
+Release 1.1 is an ECO on the routed top of release 1.0, and its views come
+from the ECO's database, ``build/top/ports/8_ports.odb``, which
+``signoff/fbc_encoder_ports.toml`` signs off. A buffer is placed beside the
+pin of every port whose net carried more than 15 um of routed wire, or
+whose output transition exceeded 80 ps at SS into 4 fF, and the tie cells
+of the constant outputs are moved beside their pins. Only
+those nets and their neighbours are rerouted, and the clock trees and pins
+are those of release 1.0. The ports on the notch's south edge above
+``u_lane_3`` have no row within 15 um, so their buffers and tie cells
+stand at the nearest rows, up to 40 um of wire from the pins, and three
+inputs there (``m_axi_awready``, ``m_axi_bvalid`` and ``m_axi_bresp[1]``)
+keep their first cells. Every output switches within 65 ps at SS into
+4 fF (run 026).
+
 Figures that follow the layout (coordinates, bumps, clock insertion, reset delays, static
 drop and chain lengths) come from generated tables, each of which names the
 run it was taken from. ``make handoff`` builds the views and regenerates
@@ -62,12 +76,30 @@ net             use
 
 The block's supply pins are its M9 straps under the bumps. The straps run
 north and south, 1.6 um wide, every 7.2 um for each net, and cross M8
-straps of each net every 10.8 um. Each bump pad is 16 um wide and is
-centred on a crossing of its own net's M8 and M9 straps, so that it lands
-on the via array of that crossing. The SoC joins the block only there,
-through V9 to its pad layer, at the bumps below. Every bump carries 27
-source points in the static drop analysis, nine 2 um apart along each of
-the three straps under its pad.
+straps of each net every 10.8 um. The ``VSS`` straps run 2 um west and
+south of the ``VDD`` straps.
+
+The bumps stand on the SoC's lattice of 43.2 um pitch, ``VDD`` and ``VSS``
+in a checkerboard, starting at (11.88, 11.88) um, a quarter pitch inside
+the core's lower left corner. The strap pitches divide 43.2 um, so no
+lattice can centre both nets on crossings of their own straps. Each 16 um
+``VSS`` pad is centred on a ``VSS`` crossing, and each ``VDD`` pad covers
+the ``VDD`` crossing 2 um north and east of its centre. A lattice site
+carries a bump only where its pad lies inside the die, clear of the notch
+and of the sensor's keep-out, and covers a via array of its own net. The
+sensor has one bump over the middle of its own grid, off the lattice. The
+SoC joins the block only at these bumps, through V9 to its pad layer.
+
+In the static drop analysis each pad feeds the M9 straps of its net under
+it at points 2 um apart, nine on each strap. That gives 18 points under a
+``VDD`` pad, which covers two of its straps, and 27 under a ``VSS`` pad,
+except the one beside the sensor, where the grid's hole leaves two straps.
+The table gives each pad's centre, not the middle of its points.
+
+Release 1.0 centred every bump on the nearest crossing of its own net
+instead, which put the ``VDD`` bumps 2 um north and east of these sites and
+moved ten bumps by a strap pitch or more. It also had three ``VDD`` bumps
+in the top row, where a lattice pad does not fit.
 
 .. include:: generated/bumps.rst
 
@@ -258,8 +290,8 @@ simulation holds them released). The views constrain these two modes only. A cap
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed databases into
-``build/handoff``:
+``make handoff`` builds every view from the ports ECO's database and the
+lane release into ``build/handoff``:
 
 =====================================  =================================================================  ================================================
 file                                   holds                                                              leaves out
@@ -304,6 +336,28 @@ library in other timers. The two differ only in the delay tables of the
 clock to output arcs. Read alone, the first gives the latest output time
 for hold too, which at ``apb_prdata`` is up to 432 ps later than the
 earliest at SS (run 018).
+
+The model's delay and transition tables have the output load as their
+only index. They give the routed block's times at the 4 fF load and the
+ideal input edge with which the model was written, and away from that load
+they follow the slope of the port's driver alone. ``make handoff`` also
+times the block and the model with every output at 1, 2, 4, 8 and 16 fF,
+and with every input but the clocks at transitions of 0 to 80 ps, and
+writes the worst difference at each point to
+``fbc_encoder_model_sweep.rpt``. In run 026 the model stays within the
+10 ps tolerance from 1 to 4 fF at every corner. At 8 fF its output
+transition at ``m_axi_bready`` is 10.3 ps faster than the block's at SS
+and 11.2 ps at FF, and at 16 fF its transitions are up to 32.5 ps faster
+and its arrivals up to 11.1 ps earlier.
+
+The model has no index of input transition, so its setup and hold values
+at the inputs and its combinational arcs hold for an ideal edge. In run
+026 every corner stays within 10 ps up to a 20 ps input transition, where
+the model's setup slack is up to 8.1 ps larger than the block's, its hold
+slack up to 7.0 ps smaller and its output arrivals up to 9.7 ps earlier. A
+SoC that loads an output with more than 4 fF, or drives an input with an
+edge slower than 20 ps, must time the block from its netlist and SPEF, or
+keep these differences as margin.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 carry the same parasitics. They are given per corner so that a flow that

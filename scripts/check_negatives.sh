@@ -188,7 +188,7 @@ if ! "$handoff_python" -c 'import klayout.db' > "$work/handoff_python.log" 2>&1;
 elif [ -n "${HANDOFF_ODB:-}" ] && [ -n "${HANDOFF_GDS:-}" ]; then
   handoff_odb=$HANDOFF_ODB
   handoff_gds=$HANDOFF_GDS
-  handoff_bumps=${HANDOFF_BUMPS:-signoff/fbc_encoder.bumps.toml}
+  handoff_bumps=${HANDOFF_BUMPS:-signoff/fbc_encoder_ports.bumps.toml}
 else
   handoff_odb=$work/handoff_synthetic.odb
   handoff_gds=$work/handoff_synthetic.gds
@@ -357,6 +357,16 @@ fails model_early model_compare '^FAIL SS arrival_min differs by -20\.00 ps at m
 fails model_slew model_compare '^FAIL SS slew_max differs by \+15\.00 ps at s_axis_tready' \
   compare_check model_slew "SS:$model_tables/block_SS.tsv:$model_tables/model_slew_SS.tsv"
 
+# The load sweep reports a miss away from the model's own load, but a point
+# that cannot be read fails it.
+sweep_check() {
+  timeout 300 python3 flow/handoff/sweep_ports.py --tolerance 10 --nominal load=4 --report "$work/$1.rpt" \
+    $(for load in 2 4 8; do echo "SS:load:$load:$model_tables/block_SS.tsv:$model_tables/model_SS_load$load.tsv"; done) "${@:2}"
+}
+passes model_sweep sweep_check model_sweep
+fails model_sweep_unread model_sweep '^FAIL SS load 16 fF: .*model_SS_load16\.tsv: no port table' \
+  sweep_check model_sweep_unread "SS:load:16:$model_tables/block_SS.tsv:$model_tables/model_SS_load16.tsv"
+
 if [ -n "${HANDOFF_DIR:-}" ]; then
   echo "model: $HANDOFF_DIR"
   handoff_env=(HANDOFF_ROOT=$PWD HANDOFF_WORK=$work LANE_RELEASE=${HANDOFF_LANE:-build/lane_release} HANDOFF_CORNER=SS)
@@ -403,7 +413,7 @@ if [ -n "${HANDOFF_DIR:-}" ]; then
 
   # reset_check GATED REGISTERED SPEF: the reset delays of the routed top at SS
   reset_check() {
-    env "${handoff_env[@]}" TOP_ODB="${HANDOFF_ODB:-build/top/eco/7_eco.odb}" TOP_SDC=flow/top/fbc_encoder.sdc \
+    env "${handoff_env[@]}" TOP_ODB="${HANDOFF_ODB:-build/top/ports/8_ports.odb}" TOP_SDC=flow/top/fbc_encoder.sdc \
       RESETS_GATED="$1" RESETS_REGISTERED="$2" TOP_SPEF="$3" RESET_TABLE="$work/resets_SS.tsv" \
       timeout 300 openroad -exit -no_splash -threads 4 flow/handoff/reset_outputs.tcl
   }

@@ -28,6 +28,44 @@ def number(text, path, port):
         raise ValueError(f"{path}: port {port}: '{text}' is not a number")
 
 
+def compare(block, model, block_path, model_path, ungated_ports):
+    """Worst difference of each quantity, the values on one side only and the unreadable ones."""
+    compared = 0
+    worst = {}
+    missing = []
+    ungated = []
+    errors = []
+    for port, row in sorted(block.items()):
+        if port in ungated_ports:
+            for field in GATED:
+                if row[field] != "-" and model.get(port, {}).get(field, "-") != "-":
+                    ungated.append(f"{port} {field} {float(model[port][field]) - float(row[field]):+.2f} ps")
+            continue
+        if port not in model:
+            missing.append(port)
+            continue
+        for field in GATED + REPORTED:
+            try:
+                ours = number(row[field], block_path, port)
+                theirs = number(model[port][field], model_path, port)
+            except ValueError as error:
+                errors.append(str(error))
+                continue
+            if ours is None and theirs is None:
+                continue
+            if ours is None or theirs is None:
+                missing.append(f"{port} {field}")
+                continue
+            difference = theirs - ours
+            if field in GATED:
+                compared += 1
+            if field not in worst or abs(difference) > abs(worst[field][0]):
+                worst[field] = (difference, port, ours, theirs)
+    for port in sorted(set(model) - set(block) - set(ungated_ports)):
+        missing.append(f"{port} (model only)")
+    return compared, worst, missing, ungated, errors
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tolerance", type=float, default=10.0, help="ps")
@@ -49,39 +87,10 @@ def main():
             failed = True
             continue
 
-        compared = 0
-        worst = {}
-        missing = []
-        ungated = []
-        for port, row in sorted(block.items()):
-            if port in args.ungated:
-                for field in GATED:
-                    if row[field] != "-" and model.get(port, {}).get(field, "-") != "-":
-                        ungated.append(f"{port} {field} {float(model[port][field]) - float(row[field]):+.2f} ps")
-                continue
-            if port not in model:
-                missing.append(port)
-                continue
-            for field in GATED + REPORTED:
-                try:
-                    ours = number(row[field], block_path, port)
-                    theirs = number(model[port][field], model_path, port)
-                except ValueError as error:
-                    lines.append(f"FAIL {corner} {error}")
-                    failed = True
-                    continue
-                if ours is None and theirs is None:
-                    continue
-                if ours is None or theirs is None:
-                    missing.append(f"{port} {field}")
-                    continue
-                difference = theirs - ours
-                if field in GATED:
-                    compared += 1
-                if field not in worst or abs(difference) > abs(worst[field][0]):
-                    worst[field] = (difference, port, ours, theirs)
-        for port in sorted(set(model) - set(block) - set(args.ungated)):
-            missing.append(f"{port} (model only)")
+        compared, worst, missing, ungated, errors = compare(block, model, block_path, model_path, args.ungated)
+        for error in errors:
+            lines.append(f"FAIL {corner} {error}")
+            failed = True
 
         lines.append(f"corner {corner}: {compared} values compared, tolerance {args.tolerance:.1f} ps")
         lines.append(f"  {'quantity':<12} {'block':>10} {'model':>10} {'difference':>11}  port")

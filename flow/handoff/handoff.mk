@@ -2,7 +2,7 @@
 # The integration notes' tables name the runs they come from, so
 # NOTES_TOP_RUN and NOTES_LANE_RUN must be given.
 .PHONY: handoff handoff-sensor
-handoff: handoff-abstract handoff-model-compare handoff-netlist handoff-sensor handoff-picture handoff-lane-picture handoff-notes-check
+handoff: handoff-abstract handoff-model-compare handoff-model-sweep handoff-netlist handoff-sensor handoff-picture handoff-lane-picture handoff-notes-check
 
 # The keep-out file goes with the LEF, and the delivered copy must rebuild
 # the routed top's own keep-out around the sensor.

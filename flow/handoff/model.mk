@@ -4,18 +4,20 @@ HANDOFF_DIR ?= build/handoff
 MODEL_OUT    = $(abspath $(HANDOFF_DIR))
 MODEL_WORK   = $(MODEL_OUT)/work/model
 
-# the routed top after its hold ECO, and the lane release it was built with
-HANDOFF_ODB         ?= build/top/eco/7_eco.odb
-HANDOFF_TOP_NETLIST ?= build/top/eco/7_eco.v
+# release 1.1's top, the ports ECO on release 1.0's routed top, and the
+# lane release it was built with
+HANDOFF_ODB         ?= build/top/ports/8_ports.odb
+HANDOFF_TOP_NETLIST ?= build/top/ports/8_ports.v
 HANDOFF_LANE        ?= build/lane_release
 
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
-# An ECO that repaired hold must hand over its own SPEF here, because the
-# sessions fail on nets that the SPEF covers only in part.
-HANDOFF_TOP_SPEF    ?= build/top/results/asap7/fbc_encoder/base/6_final.spef
-HANDOFF_TOP_SPEF_SS ?= $(HANDOFF_TOP_SPEF)
-HANDOFF_TOP_SPEF_TT ?= $(HANDOFF_TOP_SPEF)
-HANDOFF_TOP_SPEF_FF ?= $(HANDOFF_TOP_SPEF)
+# The ports ECO writes no SPEF of its own, so the top's parasitics are the
+# ones that its sign-off extracted from 8_ports.odb. A SPEF of another
+# database fails the sessions on the nets that the ECO rerouted, which it
+# covers only in part.
+HANDOFF_TOP_PARASITICS ?= build/signoff/fbc_encoder-ports/parasitics
+HANDOFF_TOP_SPEF_SS    ?= $(HANDOFF_TOP_PARASITICS)/SS.spef
+HANDOFF_TOP_SPEF_TT    ?= $(HANDOFF_TOP_PARASITICS)/TT.spef
+HANDOFF_TOP_SPEF_FF    ?= $(HANDOFF_TOP_PARASITICS)/FF.spef
 HANDOFF_LANE_SPEF   ?= $(HANDOFF_LANE)/fbc_lane.spef
 
 HANDOFF_TOP_SDC  ?= $(MODEL_ROOT)/flow/top/fbc_encoder.sdc
@@ -59,6 +61,37 @@ handoff-model-compare: handoff-model
 	python3 $(MODEL_FLOW)/compare_ports.py --tolerance $(HANDOFF_MODEL_TOLERANCE) \
 	  $(foreach port,$(HANDOFF_MODEL_UNGATED),--ungated $(port)) --report $(MODEL_OUT)/fbc_encoder_model_compare.rpt \
 	  $(foreach corner,$(MODEL_CORNERS),$(corner):$(MODEL_WORK)/compare/block_$(corner).tsv:$(MODEL_WORK)/compare/model_$(corner).tsv)
+
+# The model's tables keep the slope of the port's driver and are exact only at
+# the SDC's 4 fF load and an ideal input edge. The sweep times the block and
+# the model at other loads and input transitions and reports the range in
+# which they stay within the tolerance. It fails only on a point that cannot
+# be compared, or on a miss at the model's own load.
+HANDOFF_MODEL_LOADS       ?= 1 2 4 8 16
+HANDOFF_MODEL_TRANSITIONS ?= 0 10 20 40 80
+MODEL_SWEEP_ENV = COMPARE_DIR=$(MODEL_WORK)/sweep COMPARE_LOADS='$(HANDOFF_MODEL_LOADS)' \
+  COMPARE_TRANSITIONS='$(HANDOFF_MODEL_TRANSITIONS)'
+
+.PHONY: handoff-model-sweep
+handoff-model-sweep: handoff-model
+	mkdir -p $(MODEL_WORK)/sweep
+	$(foreach corner,$(MODEL_CORNERS),\
+	  $(MODEL_ENV) $(MODEL_SWEEP_ENV) HANDOFF_CORNER=$(corner) TOP_SPEF=$(abspath $(HANDOFF_TOP_SPEF_$(corner))) \
+	    COMPARE_SIDE=block \
+	    openroad -exit -no_splash -threads 4 $(MODEL_FLOW)/port_timing.tcl \
+	    > $(MODEL_WORK)/sweep_block_$(corner).log 2>&1 || { tail -20 $(MODEL_WORK)/sweep_block_$(corner).log; exit 1; }; \
+	  $(MODEL_ENV) $(MODEL_SWEEP_ENV) HANDOFF_CORNER=$(corner) COMPARE_SIDE=model \
+	    MODEL_LIB=$(MODEL_OUT)/fbc_encoder_$(corner).lib MODEL_LIB_EARLY=$(MODEL_OUT)/fbc_encoder_$(corner)_early.lib \
+	    sta -exit -no_splash -threads 4 $(MODEL_FLOW)/port_timing.tcl \
+	    > $(MODEL_WORK)/sweep_model_$(corner).log 2>&1 || { tail -20 $(MODEL_WORK)/sweep_model_$(corner).log; exit 1; };)
+	python3 $(MODEL_FLOW)/sweep_ports.py --tolerance $(HANDOFF_MODEL_TOLERANCE) \
+	  $(foreach port,$(HANDOFF_MODEL_UNGATED),--ungated $(port)) --nominal load=4 --nominal transition=0 \
+	  --report $(MODEL_OUT)/fbc_encoder_model_sweep.rpt \
+	  $(foreach corner,$(MODEL_CORNERS),\
+	    $(foreach load,$(HANDOFF_MODEL_LOADS),\
+	      $(corner):load:$(load):$(MODEL_WORK)/sweep/block_$(corner)_load$(load).tsv:$(MODEL_WORK)/sweep/model_$(corner)_load$(load).tsv) \
+	    $(foreach transition,$(HANDOFF_MODEL_TRANSITIONS),\
+	      $(corner):transition:$(transition):$(MODEL_WORK)/sweep/block_$(corner)_transition$(transition).tsv:$(MODEL_WORK)/sweep/model_$(corner)_transition$(transition).tsv))
 
 # netlists, parasitics and the constraints of both levels, each SDC read back
 MODEL_SDC = \

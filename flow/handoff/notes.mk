@@ -2,12 +2,12 @@ NOTES_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 # release inputs of the integration notes' tables
 HANDOFF_DIR        ?= build/handoff
-NOTES_TOP_ODB      ?= build/top/eco/7_eco.odb
-NOTES_TOP_SIGNOFF  ?= build/signoff/fbc_encoder
+NOTES_TOP_ODB      ?= build/top/ports/8_ports.odb
+NOTES_TOP_SIGNOFF  ?= build/signoff/fbc_encoder-ports
 NOTES_LANE_SIGNOFF ?= build/signoff/fbc_lane
 NOTES_TOP_CHAINS   ?= build/top/reports/asap7/fbc_encoder/base/scan_chains.rpt
 NOTES_LANE_CHAINS  ?= build/lane_release/scan_chains.rpt
-NOTES_BUMPS        ?= signoff/fbc_encoder.bumps.toml
+NOTES_BUMPS        ?= signoff/fbc_encoder_ports.bumps.toml
 NOTES_DOC          ?= $(HANDOFF_DIR)/doc
 PYTHON             ?= python3
 

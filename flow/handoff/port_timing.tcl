@@ -127,26 +127,62 @@ if {$side eq "block"} {
 }
 
 # port table
-set channel [open $compare_dir/${side}_$corner.tsv w]
-puts $channel "port\tdirection\tsetup_slack\thold_slack\tarrival_max\tarrival_min\tslew_max"
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
-foreach {name direction} [port_bits] {
-  if {$name in $clock_ports} continue
-  set port [get_ports $name]
-  if {$direction eq "input"} {
-    set row [list [ps [path_slack $port max]] [ps [path_slack $port min]] - - -]
-  } else {
-    # the slew of an output that no clock reaches (a tie) is left out
-    set arrival [path_arrival $port max]
-    set slew [expr {$arrival eq "" ? "" : [get_property $port slew_max]}]
-    set row [list - - [ps $arrival] [ps [path_arrival $port min]] [ps $slew]]
+proc write_table {path} {
+  set channel [open $path w]
+  puts $channel "port\tdirection\tsetup_slack\thold_slack\tarrival_max\tarrival_min\tslew_max"
+  foreach {name direction} [port_bits] {
+    if {$name in $::clock_ports} continue
+    set port [get_ports $name]
+    if {$direction eq "input"} {
+      set row [list [ps [path_slack $port max]] [ps [path_slack $port min]] - - -]
+    } else {
+      # the slew of an output that no clock reaches (a tie) is left out
+      set arrival [path_arrival $port max]
+      set slew [expr {$arrival eq "" ? "" : [get_property $port slew_max]}]
+      set row [list - - [ps $arrival] [ps [path_arrival $port min]] [ps $slew]]
+    }
+    puts $channel [join [concat [list $name $direction] $row] \t]
   }
-  puts $channel [join [concat [list $name $direction] $row] \t]
+  close $channel
+  puts "port_timing: $path"
 }
-close $channel
-puts "port_timing: $compare_dir/${side}_$corner.tsv"
+write_table $compare_dir/${side}_$corner.tsv
+
+# sweep of output loads and input transitions
+# Each point sets every output's load, or the transition at every input but
+# the clocks, on both sides. The block reads its parasitics again at each
+# point, because a net keeps the reduced model of the load that it was
+# first timed with (on run 022's top, m_axi_awprot[0] kept its 4 fF arrival
+# of 758 ps at SS under 16 fF until the SPEF was read again).
+proc sweep_point {} {
+  if {$::side eq "block"} {
+    read_spef $::env(TOP_SPEF)
+  }
+}
+set inputs {}
+foreach {name direction} [port_bits] {
+  if {$direction eq "input" && $name ni $clock_ports} {
+    lappend inputs [get_ports $name]
+  }
+}
+set transitions [expr {[info exists ::env(COMPARE_TRANSITIONS)] ? $::env(COMPARE_TRANSITIONS) : ""}]
+foreach transition $transitions {
+  set_input_transition $transition $inputs
+  sweep_point
+  write_table $compare_dir/${side}_${corner}_transition$transition.tsv
+}
+if {[llength $transitions]} {
+  set_input_transition 0 $inputs
+}
+set loads [expr {[info exists ::env(COMPARE_LOADS)] ? $::env(COMPARE_LOADS) : ""}]
+foreach load $loads {
+  set_load -pin_load $load [all_outputs]
+  sweep_point
+  write_table $compare_dir/${side}_${corner}_load$load.tsv
+}

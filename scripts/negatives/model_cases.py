@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Broken inputs for the timing model's comparison with the routed block.
 
-'tables' writes stand-in port tables in the form that compare_ports.py reads,
-for CI, which builds no model. 'scale' copies a model's Liberty with the
-delay values of one output pin's clock arc multiplied by a factor. 'spef'
-copies a SPEF without one resistor of the first net that has a few.
+'tables' writes stand-in port tables in the form that compare_ports.py and
+sweep_ports.py read, for CI, which builds no model. 'scale' copies a model's
+Liberty with the delay values of one output pin's clock arc multiplied by a
+factor. 'spef' copies a SPEF without one resistor of the first net that has
+a few.
 """
 import argparse
 import pathlib
@@ -49,6 +50,15 @@ def tables(folder):
     slow_edge = [list(row) for row in model]
     slow_edge[4][6] = "57.00"
     write_table(folder / "model_slew_SS.tsv", slow_edge)
+
+    # a load sweep that drifts past the tolerance at 8 fF, and a point whose
+    # sessions wrote only the header
+    heavy = [list(row) for row in model]
+    heavy[3][4] = "645.53"
+    write_table(folder / "model_SS_load2.tsv", model)
+    write_table(folder / "model_SS_load4.tsv", model)
+    write_table(folder / "model_SS_load8.tsv", heavy)
+    write_table(folder / "model_SS_load16.tsv", [])
 
 
 def scale(source, target, pin, factor):

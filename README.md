@@ -11,8 +11,8 @@ block has 21 macros: five SRAMs in each lane and the sensor.
 
 ![fbc_encoder after routing](doc/images/fbc_encoder_top.png)
 
-The picture shows the routed top of the release run (run 022), drawn by
-`make handoff-picture`. The spine's standard cells are black and the
+The picture shows the routed top of release 1.1's ports ECO (run 026),
+drawn by `make handoff-picture`; at this scale it looks as release 1.0's. The spine's standard cells are black and the
 lanes' standard cells grey on the lanes' outlines, whose blank areas are
 the SRAMs (the kit's SRAM views carry no layout). The supply straps are
 drawn over the cells in green (M7), translucent blue (M8, horizontal) and
@@ -20,7 +20,7 @@ translucent red (M9, vertical). The sensor is the orange block in the
 middle of the spine, and its 6 um keep-out the pale orange ring with a
 dashed edge. The notch at the upper right is hatched, because it holds no
 shape on any layer, and the black line is the die's L outline. The routed
-lane of the same run is below, drawn by `make handoff-lane-picture`, with
+lane of run 022, which release 1.1 keeps, is below, drawn by `make handoff-lane-picture`, with
 its five SRAMs (the tile SRAM and both coefficient banks stacked in the
 west column with four rows between them, the two slope banks at the
 north-east corner).
@@ -29,37 +29,51 @@ north-east corner).
 
 ## Status
 
-Both levels are signed off. Run 022, one `make signoff` from a clean
-checkout and an empty build folder at `0dd5fa7`, ended with SIGNOFF PASS
-for `fbc_lane` and for `fbc_encoder`, and every project script passed:
-flat timing, the scan shift of all chains at both levels, the four-state
-run, the IR sum, SRAM power, the SLVT share and the floorplan and bump
-checks. `signoff run --release` gave SIGNOFF PASS on each level's
-databases, and `make handoff NOTES_TOP_RUN=022 NOTES_LANE_RUN=022` built
-every hand-off view from them; its check of the integration notes'
-generated tables passes at `v1.0`, once those tables were regenerated
-from run 022 (they had named runs 016 and 014).
-Release 1.0 is the commit tagged `v1.0`; its RTL, constraints, flows,
-sign-off configurations and record are those of `0dd5fa7`, and the
-commits after `0dd5fa7` change only the README, the run records, the
-integration notes' generated tables and the pictures. Open items that
-sign-off does not judge are listed under Closed and open below;
-`signoff/pending` is empty.
+Release 1.0 (`d4ae3ba`) is signed off at both levels. Release 1.1, an ECO
+on release 1.0's routed top that puts buffers beside the pins of the ports
+that missed their targets, is built and judged in run 026 on the working
+build of `d0c82db`, but it has not been made: its clean `make signoff`,
+`make handoff` and `--release` runs are still to be run, and no commit
+carries a `v1.1` mark.
 
+| release | commit | runs | what changed |
+|---|---|---|---|
+| 1.0 | `d4ae3ba` (tag `v1.0`; RTL, flows, constraints, sign-off configurations and record of `0dd5fa7`) | 021 (`--record`), 022 (clean `make signoff`, `--release`, `make handoff`) | first release: both levels signed off |
+| 1.1 | not yet made | 024 to 027 | the ports ECO (`flow/top/port_eco.tcl`, `signoff/fbc_encoder_ports.toml`), the hold ECO's route mended, bumps on one lattice, the sensor's keep-out file, the reset delays in the integration notes, flat timing's endpoint list |
+
+Run 022, one `make signoff` from a clean checkout and an empty build
+folder at `0dd5fa7`, ended with SIGNOFF PASS for `fbc_lane` and for
+`fbc_encoder`, and every project script passed: flat timing, the scan
+shift of all chains at both levels, the four-state run, the IR sum, SRAM
+power, the SLVT share and the floorplan and bump checks. `signoff run
+--release` gave SIGNOFF PASS on each level's databases, and `make handoff
+NOTES_TOP_RUN=022 NOTES_LANE_RUN=022` built every hand-off view from them.
 Run 021 (`make signoff SIGNOFF_RECORD=--record` at `72139c3`) wrote the
-record in `runs/signoff.csv`; its make exited failed only because the
-lane's first sign-off found a stale pending row, and both levels then
-passed `--release` on its databases. Runs 021 and 022 repeat lane run 014
-and top run 016 to the last printed digit, and run 022's lane database,
-netlist, LEF and Liberty views are byte for byte those of run 021.
+record. Runs 021 and 022 repeat lane run 014 and top run 016 to the last
+printed digit.
+
+Release 1.0's RTL, constraints, flows and sign-off configurations are
+unchanged in release 1.1, except the hold ECO stage, which passes release
+1.0's routed top through unchanged (`repair none`) and gives the same
+database byte for byte (md5 `21a856f9...` in runs 022, 024 and 026), and
+the top's input digest, which no longer counts the ECO stages. The ports
+ECO is a script on that database with its own configuration,
+`signoff/fbc_encoder_ports.toml` (name `fbc_encoder-ports`): the same
+locked limits, a `[frozen]` table against release 1.0's routed top, and
+the bumps on the SoC's lattice. `make signoff` runs it after release 1.0's
+two levels. In run 026 the ECO's database gave
+SIGNOFF PASS for `fbc_encoder-ports` (setup +26.2 ps at SS, hold +1.9 ps
+at FF), and every project script on it passed except the ports check,
+whose wire target is pending for 49 ports above lane 3. The record in
+`runs/signoff.csv` holds that run's figures for `fbc_encoder-ports`.
 
 `signoff` is the machine's sign-off command, and the project needs it:
 only its SIGNOFF PASS counts as signed off. The project's own scripts
 measure what it does not (flat timing, scan shift, the IR sum across the
 levels, SRAM power, the SLVT share, the floorplans and the hand-off views).
 
-Every figure below is from run 022 at `0dd5fa7` unless the row names
-another run. The RTL was frozen at `6d354d3`; the lane's RTL changed once after that,
+Every figure below is from run 022 at `0dd5fa7` (release 1.0) unless the
+row names another run; run 026 rows are release 1.1's ports ECO. The RTL was frozen at `6d354d3`; the lane's RTL changed once after that,
 in `87d86c9`, when the 104 register bits that synthesis proves constant
 were removed (run 008).
 
@@ -89,6 +103,9 @@ were removed (run 008).
 | RTL coverage | 90% lines and branches | top 98.5% and 97.6%; lane 97.7% and 96.7% | sign-off coverage, run 022 |
 | mutants | 26 of 30, and 14 of 20 in control logic | lane 26 of 30 (86.7%), control 90%; top 29 of 30 (96.7%), control 17 of 20 (85%) | sign-off mutants, run 022 |
 | hand-off model | | SS, TT and FF within 3.4 ps of the routed block at 1,005 port values a corner (tolerance 10 ps); earliest arrivals within 0.01 ps, output slews exact | `make handoff-model-compare`, run 022 |
+| hand-off model, release 1.1 | | at 4 fF within 2.64 ps of the ECO's routed block at every corner; within 10 ps from 1 to 4 fF and for input edges up to 20 ps; at 8 fF the output transition differs by 11.2 ps and at 16 fF by 32.5 ps | `make handoff-model-sweep`, run 026 |
+| port wires (ports ECO) | every output driven by a buffer within 15 um of wire of its pin, every input's first cell within 15 um | 394 of 461 ports (338 in release 1.0); 18 exempt (clock roots, unread inputs); 49 above lane 3 miss, 42 of them with no row within 15 um of the pin (pending) | `make top-ports-check`, run 026 |
+| output transitions (ports ECO) | at most 80 ps at SS into 4 fF | 64.5 ps worst (`m_axi_bready`), against 403.2 ps in release 1.0 | `make top-ports-check`, run 026 |
 
 ## Closed and open
 
@@ -108,34 +125,32 @@ integration notes (runs 017 and 018), the record (run 021), and the clean
 `make signoff`, the release runs and `make handoff` of release 1.0 (run
 022).
 
-Open, none of them judged by sign-off (`signoff/pending` is empty):
-- the hold ECO stage has not ended a repair clean since run 013, where its
-  route left 452 markers. Runs 015, 016, 021 and 022 met hold without it,
-  and it passed them through unchanged (`repair none`). Run 019 gave it
-  run 016 with a raised hold uncertainty: at its margin of 10 ps it
-  repaired 4,541 endpoints for a 13 ps miss and its route did not
-  converge. At 2 ps it added 11 buffers for a 2 ps miss, and run 023
-  routed that repair clean (0 markers in 20 minutes), but the stage's own
-  extraction after the route loses most of the `clk` and `pclk` port
-  nets' wire (RCX-0114), so its post-route hold figures are not valid and
-  the result has not been judged by sign-off. The margin stays at 10 ps
-  and the stage's extraction is to be mended;
+Closed for release 1.1, on the working build (runs 024 to 027): the hold
+ECO's route, which opened the `clk` and `pclk` ports at their pins, so
+that its extraction lost their wire (the stage now routes such a port net
+again and fails on any extraction warning; run 023's case agrees with
+sign-off within 0.1 ps in hold, run 024); flat timing's unconstrained
+endpoints, each listed with its reason and its max delay (run 025); the
+bumps on one 43.2 um lattice, the sensor's keep-out as a file beside its
+LEF, and the `rst_n` to output delays as a table in the integration notes
+(run 027); every output's transition within 80 ps at SS (run 026).
+
+Open:
+- release 1.1 itself: one clean `make signoff` with `fbc_encoder-ports`
+  in it, `make handoff` from the ECO database, and `--release` on each
+  configuration, then the mark `v1.1`;
+- `top-ports-check` (in `signoff/pending`): 49 ports above lane 3 miss
+  the 15 um wire target. 42 of their pins have no row within 15 um, since
+  they stand in the 1.08 um strip between lane 3 and the notch's edge, and
+  `m_axi_awaddr[20]` to `[26]` reach 15.6 to 18.6 um. The pins and the
+  port buffers' placement are the flow's, to be changed in the next full
+  implementation (run 026);
 - the top's hold at FF is +2.0 ps in both modes, in sign-off and flat:
-  met, with no margin for a different extraction;
-- the hand-off timing model has no arcs from the resets to outputs
-  (`write_timing_model` builds none under `set_max_delay`), its early
-  library keeps the latest output slews, and its values are exact only
-  near the 4 fF port load (runs 017 and 018);
-- `m_axi_awprot[0]` hangs on a 30.9 fF route after its port buffer and
-  leaves the block with a 403 ps edge at SS at the 4 fF load. The model
-  shows it since run 018, but the port buffers are placed for timing, not
-  beside their pins;
-- the sensor's LEF has no keep-out of its own: its 6 um keep-out is the
-  top's placement and routing blockage, as the integration notes say;
-- the `VSS` bumps stand 2 um west and 2 um south of the 43.2 um
-  checkerboard that the `VDD` bumps define, since each bump is centred on
-  a crossing of its own net's M8 and M9 straps; the specification's
-  Top power grid section describes one lattice for both nets;
+  met, with no margin for a different extraction. The hold ECO's margin
+  stays at 10 ps;
+- the hand-off timing model's early library keeps the latest output
+  slews (run 018), and its output transitions hold within 10 ps only from
+  1 to 4 fF of load (11.2 ps off at 8 fF, 32.5 ps at 16 fF, run 026);
 - the SRAM power and the SRAM timing rest on the kit's abstract SRAM
   views, and are estimates.
 
@@ -149,8 +164,11 @@ negative tests of the project's checks, the scan shift selftest, both
 levels' `signoff --early`, the lane's views and the top's synthesis.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
-`signoff` on each and then the project's own scripts, and fails if any of
-them failed. The lane's sign-off and checks run beside the top's build. It
+`signoff` on each and then the project's own scripts, then the ports ECO
+on the routed top with `signoff/fbc_encoder_ports.toml` and the same
+scripts on its database, and fails if any of them failed. A project
+script that fails under a row of its own name in `signoff/pending` is
+reported open. The lane's sign-off and checks run beside the top's build. It
 took 2 hours and 10 minutes on this machine in run 021, most of it in the
 two detailed routes and the top's DRC and mutants. The lane and the top
 have their own build folders, and the top works from a lane release
@@ -163,11 +181,12 @@ a commit of `runs/signoff.csv`, a plain `make signoff` from a clean
 checkout, and `signoff run CONFIG --release --out DIR` on each level's
 databases, the top's configuration being the one that `make signoff`
 chose (`signoff/fbc_encoder.toml` when the hold ECO reports `repair none`,
-else `signoff/fbc_encoder_eco.toml`). Sign-off refuses `--record` together
+else `signoff/fbc_encoder_eco.toml`) and, from release 1.1,
+`signoff/fbc_encoder_ports.toml`. Sign-off refuses `--record` together
 with `--release` (run 020).
 
 `make handoff NOTES_TOP_RUN=N NOTES_LANE_RUN=M` builds every hand-off view
-from the routed databases into `build/handoff` (GDS, L-shaped LEF, Liberty
+from the ports ECO's database and the routed lane into `build/handoff` (GDS, L-shaped LEF, Liberty
 models at three corners compared with the block, netlists, SPEF, SDCs,
 lane budgets and views, sensor views, the README picture) and regenerates
 the integration notes' tables, which must then equal the committed ones.
@@ -183,6 +202,7 @@ The integration notes describe each view.
 | `make lane-views LANE_VIEW_SOURCE=6_final` | the lane's abstract and timing views, one corner per session |
 | `make lane-release LANE_VIEW_SOURCE=6_final` | the routed lane's views, GDS and netlist in `build/lane_release`, which the top reads |
 | `make top-eco`, `make top-eco-gds` | the hold ECO on the routed top, and its GDS |
+| `make top-ports-before`, `make top-ports-gds`, `make top-ports-check` | release 1.1's ports ECO: release 1.0's ports measured, the ECO and its GDS, and its ports against the targets on sign-off's parasitics |
 | `make top-place`, `make top-check` | the top through placement, and its floorplan check |
 | `make top-bumps`, `make top-bumps-check` | the supply source points under the bumps, and their check against the floorplan |
 | `make flat-timing` | both levels timed together with each lane instance's parasitics |
