@@ -184,6 +184,29 @@ endpoint listed), the scan shift of all ten chains, the SLVT share, the
 bump check against the floorplan and the IR sum (VDD 1.826%, VSS 2.066%,
 VDD_SENSOR 0.101%).
 
+Hand-off
+--------
+
+``make handoff NOTES_TOP_RUN=026 NOTES_LANE_RUN=022`` built every view from
+the ECO's database and sign-off's parasitics of it, and its notes check
+passes once the regenerated tables were committed. The timing model is
+within 2.64 ps of the routed block at 4 fF at every corner (1,005 values a
+corner, ``m_axi_bready``), against 3.35 ps in release 1.0. The new sweep
+of loads and input edges:
+
+=====  =================  =================  =================
+load   SS (ps)            TT (ps)            FF (ps)
+=====  =================  =================  =================
+1 fF   +6.93 (slew)       +7.11              +7.38
+2 fF   +4.58 (slew)       +4.70              +4.81
+4 fF   -1.60 (arrival)    -2.32              -2.64
+8 fF   -10.29 (slew)      -10.89             -11.21
+16 fF  -28.86 (slew)      -31.28             -32.49
+=====  =================  =================  =================
+
+The model holds the 10 ps tolerance from 1 to 4 fF, and for input edges up
+to 20 ps, at every corner.
+
 Not checked
 -----------
 

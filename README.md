@@ -32,8 +32,9 @@ north-east corner).
 Release 1.0 (`d4ae3ba`) is signed off at both levels. Release 1.1, an ECO
 on release 1.0's routed top that puts buffers beside the pins of the ports
 that missed their targets, is built and judged in run 026 on the working
-build of `d0c82db`, but it has not been made: its clean `make signoff`,
-`make handoff` and `--release` runs are still to be run, and no commit
+build of `d0c82db`, and `make handoff` built its views from that
+database, but it has not been made: its clean `make signoff` and its
+`--release` runs from that clean build are still to be run, and no commit
 carries a `v1.1` mark.
 
 | release | commit | runs | what changed |
