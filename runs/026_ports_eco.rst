@@ -184,6 +184,12 @@ endpoint listed), the scan shift of all ten chains, the SLVT share, the
 bump check against the floorplan and the IR sum (VDD 1.826%, VSS 2.066%,
 VDD_SENSOR 0.101%).
 
+Once the record was written, ``signoff run signoff/fbc_encoder_ports.toml
+-j 4 --release`` on the same database gave SIGNOFF PASS (31 passed; not
+applicable: antenna, rebuilt, faults), the record's 16 items included. It
+was run on the working build, so it does not stand for release 1.1's clean
+run.
+
 Hand-off
 --------
 
