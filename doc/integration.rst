@@ -22,7 +22,7 @@ are those of release 1.0. The ports on the notch's south edge above
 stand at the nearest rows, up to 40 um of wire from the pins, and three
 inputs there (``m_axi_awready``, ``m_axi_bvalid`` and ``m_axi_bresp[1]``)
 keep their first cells. Every output switches within 65 ps at SS into
-4 fF (run 026).
+4 fF (runs 026 and 029).
 
 Figures that follow the layout (coordinates, bumps, clock insertion, reset delays, static
 drop and chain lengths) come from generated tables, each of which names the
@@ -344,15 +344,15 @@ they follow the slope of the port's driver alone. ``make handoff`` also
 times the block and the model with every output at 1, 2, 4, 8 and 16 fF,
 and with every input but the clocks at transitions of 0 to 80 ps, and
 writes the worst difference at each point to
-``fbc_encoder_model_sweep.rpt``. In run 026 the model stays within the
+``fbc_encoder_model_sweep.rpt``. In runs 026 and 029 the model stays within the
 10 ps tolerance from 1 to 4 fF at every corner. At 8 fF its output
 transition at ``m_axi_bready`` is 10.3 ps faster than the block's at SS
 and 11.2 ps at FF, and at 16 fF its transitions are up to 32.5 ps faster
 and its arrivals up to 11.1 ps earlier.
 
 The model has no index of input transition, so its setup and hold values
-at the inputs and its combinational arcs hold for an ideal edge. In run
-026 every corner stays within 10 ps up to a 20 ps input transition, where
+at the inputs and its combinational arcs hold for an ideal edge. In runs
+026 and 029 every corner stays within 10 ps up to a 20 ps input transition, where
 the model's setup slack is up to 8.1 ps larger than the block's, its hold
 slack up to 7.0 ps smaller and its output arrivals up to 9.7 ps earlier. A
 SoC that loads an output with more than 4 fF, or drives an input with an

@@ -11,8 +11,8 @@ block has 21 macros: five SRAMs in each lane and the sensor.
 
 ![fbc_encoder after routing](doc/images/fbc_encoder_top.png)
 
-The picture shows the routed top of release 1.1's ports ECO (run 026),
-drawn by `make handoff-picture`; at this scale it looks as release 1.0's. The spine's standard cells are black and the
+The picture shows the routed top of release 1.1's ports ECO (runs 026
+and 029), drawn by `make handoff-picture`; at this scale it looks as release 1.0's. The spine's standard cells are black and the
 lanes' standard cells grey on the lanes' outlines, whose blank areas are
 the SRAMs (the kit's SRAM views carry no layout). The supply straps are
 drawn over the cells in green (M7), translucent blue (M8, horizontal) and
@@ -29,18 +29,21 @@ north-east corner).
 
 ## Status
 
-Release 1.0 (`d4ae3ba`) is signed off at both levels. Release 1.1, an ECO
-on release 1.0's routed top that puts buffers beside the pins of the ports
-that missed their targets, is built and judged in run 026 on the working
-build of `d0c82db`, and `make handoff` built its views from that
-database, but it has not been made: its clean `make signoff` and its
-`--release` runs from that clean build are still to be run, and no commit
-carries a `v1.1` mark.
+Release 1.1 is the commit tagged `v1.1`. Its RTL, constraints, flows and
+sign-off configurations are those of `f3c068d`, which run 029 built with
+one `make signoff` from a clean checkout and an empty build folder:
+SIGNOFF PASS for `fbc_lane`, for release 1.0's `fbc_encoder` and for the
+ports ECO's `fbc_encoder-ports`, every project script passing except the
+ports check, whose wire target is open under `signoff/pending` for 49
+ports above lane 3. `signoff run --release` then gave SIGNOFF PASS on each
+of the three, and `make handoff NOTES_TOP_RUN=029 NOTES_LANE_RUN=029`
+built every hand-off view from the ports ECO's database. Release 1.0
+(`d4ae3ba`) stays signed off at both levels.
 
 | release | commit | runs | what changed |
 |---|---|---|---|
 | 1.0 | `d4ae3ba` (tag `v1.0`; RTL, flows, constraints, sign-off configurations and record of `0dd5fa7`) | 021 (`--record`), 022 (clean `make signoff`, `--release`, `make handoff`) | first release: both levels signed off |
-| 1.1 | not yet made | 024 to 027 | the ports ECO (`flow/top/port_eco.tcl`, `signoff/fbc_encoder_ports.toml`), the hold ECO's route mended, bumps on one lattice, the sensor's keep-out file, the reset delays in the integration notes, flat timing's endpoint list |
+| 1.1 | tagged `v1.1` (RTL, flows, constraints and sign-off configurations of `f3c068d`) | 024 to 027, 029 (clean `make signoff`, `--release`, `make handoff`) | the ports ECO (`flow/top/port_eco.tcl`, `signoff/fbc_encoder_ports.toml`), the hold ECO's route mended, bumps on one lattice, the sensor's keep-out file, the reset delays in the integration notes, flat timing's endpoint list |
 
 Run 022, one `make signoff` from a clean checkout and an empty build
 folder at `0dd5fa7`, ended with SIGNOFF PASS for `fbc_lane` and for
@@ -56,19 +59,23 @@ printed digit.
 Release 1.0's RTL, constraints, flows and sign-off configurations are
 unchanged in release 1.1, except the hold ECO stage, which passes release
 1.0's routed top through unchanged (`repair none`) and gives the same
-database byte for byte (md5 `21a856f9...` in runs 022, 024 and 026), and
-the top's input digest, which no longer counts the ECO stages. The ports
+database byte for byte (md5 `21a856f9...` in runs 022, 024, 026, 028
+and 029), and the top's input digest, which no longer counts the ECO stages. The ports
 ECO is a script on that database with its own configuration,
 `signoff/fbc_encoder_ports.toml` (name `fbc_encoder-ports`): the same
 locked limits, a `[frozen]` table against release 1.0's routed top, and
 the bumps on the SoC's lattice. `make signoff` runs it after release 1.0's
 two levels. In run 026 the ECO's database gave
 SIGNOFF PASS for `fbc_encoder-ports` (setup +26.2 ps at SS, hold +1.9 ps
-at FF), and every project script on it passed except the ports check,
-whose wire target is pending for 49 ports above lane 3. The record in
-`runs/signoff.csv` holds that run's figures for `fbc_encoder-ports`. `signoff run
-signoff/fbc_encoder_ports.toml --release` on the same database then gave
-SIGNOFF PASS (31 passed, the record's 16 items included).
+at FF), and the record in `runs/signoff.csv` holds that run's figures.
+Run 029 rebuilt the lane, release 1.0's top and the ECO's database byte
+for byte (md5 `4a01c14c...` for `8_ports.odb`, as run 026), and its three
+sign-offs and release runs each passed their record check. In run 029,
+`make signoff` ran the top's flow and the hold ECO a second time while
+release 1.0's top sign-off was reading the hold ECO's database; they
+wrote the same bytes, and no figure depends on it, but the commit after
+the `v1.1` mark stops it (run 029's record), and that change has not yet
+been run in a clean `make signoff`.
 
 `signoff` is the machine's sign-off command, and the project needs it:
 only its SIGNOFF PASS counts as signed off. The project's own scripts
@@ -76,7 +83,9 @@ measure what it does not (flat timing, scan shift, the IR sum across the
 levels, SRAM power, the SLVT share, the floorplans and the hand-off views).
 
 Every figure below is from run 022 at `0dd5fa7` (release 1.0) unless the
-row names another run; run 026 rows are release 1.1's ports ECO. The RTL was frozen at `6d354d3`; the lane's RTL changed once after that,
+row names another run; run 026 rows are release 1.1's ports ECO. Run 029,
+the clean `make signoff` of release 1.1, printed each sign-off and script
+figure of runs 022 and 026 again to the last digit. The RTL was frozen at `6d354d3`; the lane's RTL changed once after that,
 in `87d86c9`, when the 104 register bits that synthesis proves constant
 were removed (run 008).
 
@@ -106,9 +115,14 @@ were removed (run 008).
 | RTL coverage | 90% lines and branches | top 98.5% and 97.6%; lane 97.7% and 96.7% | sign-off coverage, run 022 |
 | mutants | 26 of 30, and 14 of 20 in control logic | lane 26 of 30 (86.7%), control 90%; top 29 of 30 (96.7%), control 17 of 20 (85%) | sign-off mutants, run 022 |
 | hand-off model | | SS, TT and FF within 3.4 ps of the routed block at 1,005 port values a corner (tolerance 10 ps); earliest arrivals within 0.01 ps, output slews exact | `make handoff-model-compare`, run 022 |
-| hand-off model, release 1.1 | | at 4 fF within 2.64 ps of the ECO's routed block at every corner; within 10 ps from 1 to 4 fF and for input edges up to 20 ps; at 8 fF the output transition differs by 11.2 ps and at 16 fF by 32.5 ps | `make handoff-model-sweep`, run 026 |
-| port wires (ports ECO) | every output driven by a buffer within 15 um of wire of its pin, every input's first cell within 15 um | 394 of 461 ports (338 in release 1.0); 18 exempt (clock roots, unread inputs); 49 above lane 3 miss, 42 of them with no row within 15 um of the pin (pending) | `make top-ports-check`, run 026 |
-| output transitions (ports ECO) | at most 80 ps at SS into 4 fF | 64.5 ps worst (`m_axi_bready`), against 403.2 ps in release 1.0 | `make top-ports-check`, run 026 |
+| hand-off model, release 1.1 | | at 4 fF within 2.64 ps of the ECO's routed block at every corner; within 10 ps from 1 to 4 fF and for input edges up to 20 ps; at 8 fF the output transition differs by 11.2 ps and at 16 fF by 32.5 ps | `make handoff-model-sweep`, runs 026 and 029 |
+| core clock, top (ports ECO) | as for the lane | func setup +26.2 ps at SS, +166.2 at TT, +241.2 at FF; hold +21.5, +10.4 and +1.9 ps; scan_shift setup +821.7 ps at SS | sign-off of `fbc_encoder-ports`, runs 026 and 029 |
+| flat timing (ports ECO) | both levels timed together | func setup +35.1 ps at slow, hold +1.9 ps at fast; scan_shift setup +821.7 ps, hold +1.9 ps; every unconstrained endpoint listed with a max delay | `make flat-timing-ports`, runs 026 and 029 |
+| routing, DRC and LVS (ports ECO) | as for release 1.0 | 0 markers; DRC 0 and LVS pass; `[frozen]` ports, logic, clock tree, pins, pin order and outline pass against release 1.0's top | sign-off of `fbc_encoder-ports`, runs 026 and 029 |
+| static IR drop (ports ECO) | as above, with the bumps on the SoC's 43.2 um lattice | top VDD 1.49%, VSS 1.81%, VDD_SENSOR 0.10%; summed 1.83%, 2.07% and 0.10% | sign-off and `make check-ir-ports`, runs 026 and 029 |
+| top cells (ports ECO) | about 12,500 | 15,691 placed (89 port buffers added); 0 SLVT in 148,695 overall | `make check-slvt-ports`, run 029 |
+| port wires (ports ECO) | every output driven by a buffer within 15 um of wire of its pin, every input's first cell within 15 um | 394 of 461 ports (338 in release 1.0); 18 exempt (clock roots, unread inputs); 49 above lane 3 miss, 42 of them with no row within 15 um of the pin (pending) | `make top-ports-check`, runs 026 and 029 |
+| output transitions (ports ECO) | at most 80 ps at SS into 4 fF | 64.5 ps worst (`m_axi_bready`), against 403.2 ps in release 1.0 | `make top-ports-check`, runs 026 and 029 |
 
 ## Closed and open
 
@@ -128,7 +142,8 @@ integration notes (runs 017 and 018), the record (run 021), and the clean
 `make signoff`, the release runs and `make handoff` of release 1.0 (run
 022).
 
-Closed for release 1.1, on the working build (runs 024 to 027): the hold
+Closed for release 1.1 (runs 024 to 027 on the working build, and run
+029, its clean `make signoff`, release runs and `make handoff`): the hold
 ECO's route, which opened the `clk` and `pclk` ports at their pins, so
 that its extraction lost their wire (the stage now routes such a port net
 again and fails on any extraction warning; run 023's case agrees with
@@ -136,24 +151,31 @@ sign-off within 0.1 ps in hold, run 024); flat timing's unconstrained
 endpoints, each listed with its reason and its max delay (run 025); the
 bumps on one 43.2 um lattice, the sensor's keep-out as a file beside its
 LEF, and the `rst_n` to output delays as a table in the integration notes
-(run 027); every output's transition within 80 ps at SS (run 026).
+(run 027); every output's transition within 80 ps at SS (run 026); and
+release 1.1 itself, signed off for `fbc_lane`, `fbc_encoder` and
+`fbc_encoder-ports` from one clean `make signoff`, with `--release` on
+each and the hand-off views from the ports ECO's database (run 029).
 
 Open:
-- release 1.1 itself: one clean `make signoff` with `fbc_encoder-ports`
-  in it, `make handoff` from the ECO database, and `--release` on each
-  configuration, then the mark `v1.1`;
+- `make signoff` ran the top's flow and the hold ECO a second time, from
+  the ports stage, while release 1.0's top sign-off read the hold ECO's
+  database (run 029). They wrote the same bytes, and no figure depends on
+  it. The commit after the `v1.1` mark passes `TOP_PORTS_AFTER_ECO=1` to
+  the ports stage to stop it; no clean `make signoff` has run with it;
 - `top-ports-check` (in `signoff/pending`): 49 ports above lane 3 miss
   the 15 um wire target. 42 of their pins have no row within 15 um, since
   they stand in the 1.08 um strip between lane 3 and the notch's edge, and
   `m_axi_awaddr[20]` to `[26]` reach 15.6 to 18.6 um. The pins and the
   port buffers' placement are the flow's, to be changed in the next full
   implementation (run 026);
-- the top's hold at FF is +2.0 ps in both modes, in sign-off and flat:
-  met, with no margin for a different extraction. The hold ECO's margin
+- the top's hold at FF is +2.0 ps in release 1.0 and +1.9 ps in the
+  ports ECO, in both modes, in sign-off and flat: met, with no margin for
+  a different extraction. The hold ECO's margin
   stays at 10 ps;
 - the hand-off timing model's early library keeps the latest output
   slews (run 018), and its output transitions hold within 10 ps only from
-  1 to 4 fF of load (11.2 ps off at 8 fF, 32.5 ps at 16 fF, run 026);
+  1 to 4 fF of load (11.2 ps off at 8 fF, 32.5 ps at 16 fF, runs 026
+  and 029);
 - the SRAM power and the SRAM timing rest on the kit's abstract SRAM
   views, and are estimates.
 
