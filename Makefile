@@ -113,7 +113,7 @@ signoff:
 	  $(SIGNOFF) run $$top_config -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || top_failed="$$top_failed fbc_encoder"; \
 	  for check in $(PROJECT_CHECKS); do $(MAKE) $$check || top_failed="$$top_failed $$check"; done; \
 	  echo "$$top_failed" > build/signoff/top_failed.txt ) > build/signoff/top.log 2>&1 & top_job=$$!; \
-	$(MAKE) top-ports-gds; ports_status=$$?; \
+	$(MAKE) top-ports-gds TOP_PORTS_AFTER_ECO=1; ports_status=$$?; \
 	wait $$top_job; cat build/signoff/top.log; \
 	failed="$$failed$$(cat build/signoff/top_failed.txt 2>/dev/null || echo ' top-job')"; \
 	if [ $$ports_status -ne 0 ]; then echo "signoff: the ports ECO failed"; exit 1; fi; \

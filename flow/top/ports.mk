@@ -23,8 +23,13 @@ endef
 .PHONY: top-ports-before top-ports top-ports-gds top-ports-check
 
 # release 1.0's ports, measured on the flow's parasitics; a port that misses
-# the targets goes on the ECO's list, so this measurement fails by design
-top-ports-before: top-eco
+# the targets goes on the ECO's list, so this measurement fails by design.
+# make signoff has built the hold ECO's database a moment before and sets
+# TOP_PORTS_AFTER_ECO=1, so that the hold ECO does not run a second time
+# while release 1.0's sign-off reads that database.
+TOP_PORTS_AFTER_ECO ?=
+top-ports-before: $(if $(TOP_PORTS_AFTER_ECO),,top-eco)
+	test -s $(TOP_ECO_ODB)
 	$(call ports_measure,before,$(abspath $(TOP_ECO_ODB)),$(abspath $(TOP_RESULTS)/6_final.spef),$(TOP_PORTS_DIR))
 	openroad -python -exit -no_splash $(TOP_ROOT)/scripts/port_wires.py --odb $(TOP_ECO_ODB) \
 	  --slews $(foreach corner,SS TT FF,$(TOP_PORTS_DIR)/before_slews_$(corner).tsv) \

@@ -29,7 +29,7 @@ north-east corner).
 
 ## Status
 
-Release 1.1 is the commit tagged `v1.1`. Its RTL, constraints, flows and
+Release 1.1 is commit `54c71cd` (tag `v1.1`). Its RTL, constraints, flows and
 sign-off configurations are those of `f3c068d`, which run 029 built with
 one `make signoff` from a clean checkout and an empty build folder:
 SIGNOFF PASS for `fbc_lane`, for release 1.0's `fbc_encoder` and for the
@@ -43,7 +43,7 @@ built every hand-off view from the ports ECO's database. Release 1.0
 | release | commit | runs | what changed |
 |---|---|---|---|
 | 1.0 | `d4ae3ba` (tag `v1.0`; RTL, flows, constraints, sign-off configurations and record of `0dd5fa7`) | 021 (`--record`), 022 (clean `make signoff`, `--release`, `make handoff`) | first release: both levels signed off |
-| 1.1 | tagged `v1.1` (RTL, flows, constraints and sign-off configurations of `f3c068d`) | 024 to 027, 029 (clean `make signoff`, `--release`, `make handoff`) | the ports ECO (`flow/top/port_eco.tcl`, `signoff/fbc_encoder_ports.toml`), the hold ECO's route mended, bumps on one lattice, the sensor's keep-out file, the reset delays in the integration notes, flat timing's endpoint list |
+| 1.1 | `54c71cd` (tag `v1.1`; RTL, flows, constraints and sign-off configurations of `f3c068d`) | 024 to 027, 029 (clean `make signoff`, `--release`, `make handoff`) | the ports ECO (`flow/top/port_eco.tcl`, `signoff/fbc_encoder_ports.toml`), the hold ECO's route mended, bumps on one lattice, the sensor's keep-out file, the reset delays in the integration notes, flat timing's endpoint list |
 
 Run 022, one `make signoff` from a clean checkout and an empty build
 folder at `0dd5fa7`, ended with SIGNOFF PASS for `fbc_lane` and for
@@ -73,9 +73,10 @@ for byte (md5 `4a01c14c...` for `8_ports.odb`, as run 026), and its three
 sign-offs and release runs each passed their record check. In run 029,
 `make signoff` ran the top's flow and the hold ECO a second time while
 release 1.0's top sign-off was reading the hold ECO's database; they
-wrote the same bytes, and no figure depends on it, but the commit after
-the `v1.1` mark stops it (run 029's record), and that change has not yet
-been run in a clean `make signoff`.
+wrote the same bytes, and no figure depends on it. Since `54c71cd`,
+`make signoff` passes `TOP_PORTS_AFTER_ECO=1` to the ports stage, which
+then runs neither again (run 029's record); that change has not yet been
+run in a clean `make signoff`.
 
 `signoff` is the machine's sign-off command, and the project needs it:
 only its SIGNOFF PASS counts as signed off. The project's own scripts
@@ -160,7 +161,7 @@ Open:
 - `make signoff` ran the top's flow and the hold ECO a second time, from
   the ports stage, while release 1.0's top sign-off read the hold ECO's
   database (run 029). They wrote the same bytes, and no figure depends on
-  it. The commit after the `v1.1` mark passes `TOP_PORTS_AFTER_ECO=1` to
+  it. After `54c71cd`, `make signoff` passes `TOP_PORTS_AFTER_ECO=1` to
   the ports stage to stop it; no clean `make signoff` has run with it;
 - `top-ports-check` (in `signoff/pending`): 49 ports above lane 3 miss
   the 15 um wire target. 42 of their pins have no row within 15 um, since
