@@ -97,8 +97,13 @@ stage (``top-eco``) as a prerequisite, and through it the top's flow
 (``top-final``); make runs such phony targets again. So in run 029, while
 release 1.0's top sign-off was running (from 06:55), the flow's final
 report step ran again at 06:59 and rewrote the flow's final database, and
-the hold ECO ran a second time and rewrote ``7_eco.odb`` at 07:00:44. Why
-the flow's make found its final report step out of date was not traced.
+the hold ECO ran a second time and rewrote ``7_eco.odb`` at 07:00:44. The
+final report step ran again because the top's input stamp
+(``top-stamp`` in ``flow/top/top.mk``), when the digest of the inputs is
+unchanged, touches every file under the flow's results folder but none
+under its logs folder, and the flow's final report step is made as a log
+file from the filled database; after a touch that log is older than its
+input, so every later call of ``top-final`` runs the final report again.
 Both wrote the same bytes (md5 ``21a856f9...`` for both databases after the
 run), the sign-off reads only ``7_eco.odb``, ``7_eco.gds`` and the
 synthesis netlist, ``7_eco.odb`` was being written for under one second,
@@ -108,7 +113,9 @@ read a partial database. The commit after the release mark has
 ``make signoff`` pass ``TOP_PORTS_AFTER_ECO=1`` to the ports stage, which
 then only checks that the hold ECO's database exists and runs neither the
 flow nor the hold ECO again. That change has not been run in a clean
-``make signoff``.
+``make signoff``. The stamp's touch itself is unchanged, so a later
+``make top-final`` on a built folder still runs the flow's final report
+step again (with the same result).
 
 Release runs
 ------------

@@ -73,8 +73,8 @@ for byte (md5 `4a01c14c...` for `8_ports.odb`, as run 026), and its three
 sign-offs and release runs each passed their record check. In run 029,
 `make signoff` ran the top's flow and the hold ECO a second time while
 release 1.0's top sign-off was reading the hold ECO's database; they
-wrote the same bytes, and no figure depends on it. Since `54c71cd`,
-`make signoff` passes `TOP_PORTS_AFTER_ECO=1` to the ports stage, which
+wrote the same bytes, and no figure depends on it. In the commits after
+`54c71cd`, `make signoff` passes `TOP_PORTS_AFTER_ECO=1` to the ports stage, which
 then runs neither again (run 029's record); that change has not yet been
 run in a clean `make signoff`.
 
@@ -162,7 +162,10 @@ Open:
   the ports stage, while release 1.0's top sign-off read the hold ECO's
   database (run 029). They wrote the same bytes, and no figure depends on
   it. After `54c71cd`, `make signoff` passes `TOP_PORTS_AFTER_ECO=1` to
-  the ports stage to stop it; no clean `make signoff` has run with it;
+  the ports stage to stop it; no clean `make signoff` has run with it.
+  The cause of the second final report stays: the top's input stamp
+  touches the flow's results but not its logs, so each later call of
+  `top-final` on a built folder runs the final report step again;
 - `top-ports-check` (in `signoff/pending`): 49 ports above lane 3 miss
   the 15 um wire target. 42 of their pins have no row within 15 um, since
   they stand in the 1.08 um strip between lane 3 and the notch's edge, and
