@@ -33,6 +33,7 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 027    bumps, sensor keep-out, resets       drop, keep-out  --         --        --        --        --     --
 028    clean rebuild, stopped at ports ECO  hold ECO        --         --        --        --        --     as run 022
 029    clean make signoff, release 1.1      GDS, sign-off   +26.2      0         +1.9 ps   0         0      as runs 022 and 026
+030    ports ECO, corner sites by room      ECO route       --         --        --        --        0      89 buffers, 13 ties
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are

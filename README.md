@@ -169,9 +169,12 @@ Open:
 - `top-ports-check` (in `signoff/pending`): 49 ports above lane 3 miss
   the 15 um wire target. 42 of their pins have no row within 15 um, since
   they stand in the 1.08 um strip between lane 3 and the notch's edge, and
-  `m_axi_awaddr[20]` to `[26]` reach 15.6 to 18.6 um. The pins and the
-  port buffers' placement are the flow's, to be changed in the next full
-  implementation (run 026);
+  `m_axi_awaddr[20]` to `[26]` reach 15.6 to 18.6 um, since the free
+  sites nearest the corner lie about 2 um from its row point among the
+  spine's own cells; giving those sites to the ports with the least room
+  left them at 15.2 to 19.0 um (run 030, not in a release). The pins and
+  the port buffers' placement are the flow's, to be changed in the next
+  full implementation (runs 026 and 030);
 - the top's hold at FF is +2.0 ps in release 1.0 and +1.9 ps in the
   ports ECO, in both modes, in sign-off and flat: met, with no margin for
   a different extraction. The hold ECO's margin
