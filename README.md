@@ -202,7 +202,8 @@ scripts on its database, and fails if any of them failed. A project
 script that fails under a row of its own name in `signoff/pending` is
 reported open. The lane's sign-off and checks run beside the top's build. It
 took 2 hours and 10 minutes on this machine in run 021, most of it in the
-two detailed routes and the top's DRC and mutants. The lane and the top
+two detailed routes and the top's DRC and mutants, and 3 hours and 10
+minutes with the ports ECO in run 029. The lane and the top
 have their own build folders, and the top works from a lane release
 (`LANE_RELEASE`, by default `build/lane_release`), so that both can be run
 side by side. `SIGNOFF_RECORD=--record` writes the figures to
@@ -234,7 +235,7 @@ The integration notes describe each view.
 | `make lane-views LANE_VIEW_SOURCE=6_final` | the lane's abstract and timing views, one corner per session |
 | `make lane-release LANE_VIEW_SOURCE=6_final` | the routed lane's views, GDS and netlist in `build/lane_release`, which the top reads |
 | `make top-eco`, `make top-eco-gds` | the hold ECO on the routed top, and its GDS |
-| `make top-ports-before`, `make top-ports-gds`, `make top-ports-check` | release 1.1's ports ECO: release 1.0's ports measured, the ECO and its GDS, and its ports against the targets on sign-off's parasitics |
+| `make top-ports-before`, `make top-ports-gds`, `make top-ports-check` | release 1.1's ports ECO: release 1.0's ports measured, the ECO and its GDS, and its ports against the targets on sign-off's parasitics; with `TOP_PORTS_AFTER_ECO=1` (as `make signoff` sets it) the hold ECO's database is taken as built, not made again |
 | `make top-place`, `make top-check` | the top through placement, and its floorplan check |
 | `make top-bumps`, `make top-bumps-check` | the supply source points under the bumps, and their check against the floorplan |
 | `make flat-timing` | both levels timed together with each lane instance's parasitics |
