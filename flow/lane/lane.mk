@@ -22,7 +22,11 @@ LANE_ORFS = $(call LANE_ORFS_AT,4)
 # own rules take them as current after a fresh checkout. The logs and objects
 # folders are included because the final report's rule makes its log from
 # the filled database, and equal dates are current to make.
-LANE_INPUTS := $(sort $(wildcard $(LANE_ROOT)/rtl/*.sv $(LANE_ROOT)/flow/lane/config.mk \
+# The RTL counted is the lane's own, as config.mk lists it, so that a change
+# in the spine alone does not build the lane again.
+LANE_RTL    := $(addprefix $(LANE_ROOT)/rtl/,$(shell sed -n '/^export VERILOG_FILES/,/^export SYNTH_HDL/p' \
+  $(LANE_ROOT)/flow/lane/config.mk | grep -o '[a-z0-9_]*\.sv'))
+LANE_INPUTS := $(sort $(LANE_RTL) $(wildcard $(LANE_ROOT)/flow/lane/config.mk \
   $(LANE_ROOT)/flow/lane/*.tcl $(LANE_ROOT)/flow/lane/*.sdc $(LANE_ROOT)/flow/common/*.tcl))
 LANE_DIGEST := $(shell cat $(LANE_INPUTS) | md5sum | cut -c1-32)
 LANE_STAMP   = $(LANE_WORK)/inputs.md5
