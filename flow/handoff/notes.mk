@@ -17,10 +17,10 @@ PYTHON             ?= python3
 NOTES_TOP_RUN  ?=
 NOTES_LANE_RUN ?=
 
-# reset to output delays, which the timing model leaves out; rst_n gates
-# outputs on its own, presetn acts only through registers
-NOTES_RESETS_GATED      ?= rst_n
-NOTES_RESETS_REGISTERED ?= presetn
+# reset to output delays, which the timing model leaves out; each reset
+# gates outputs through the clear of its synchronizer
+NOTES_RESETS_GATED      ?= rst_n presetn
+NOTES_RESETS_REGISTERED ?=
 NOTES_RESET_WORK        ?= $(HANDOFF_DIR)/work/resets
 
 .PHONY: handoff-notes handoff-notes-check

@@ -12,6 +12,10 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
+# Each reset reaches its outputs through the asynchronous clear of its
+# synchronizer, which OpenSTA does not time unless asked to.
+sta::set_preset_clr_arcs_enabled 1
+
 # The SDC bounds each reset by set_max_delay and takes it out of hold
 # timing, so the earliest paths are found here under a minimum delay of 0.
 # Both bounds ignore clock latency, and every path starts at 0 on the port.
@@ -43,11 +47,23 @@ proc delay {reset output edge side} {
   if {![string is double -strict $value] || $value <= 0.0 || $value > 1e6} {
     error "reset_outputs: $reset to $output ($edge, $side) gives $value"
   }
-  return $value
+  return [list $value [clear_of $end]]
+}
+
+# the register whose asynchronous set or clear the path crosses, if any
+proc clear_of {end} {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] in {RESETN SETN}} {
+      return [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  return "-"
 }
 
 # A gated reset must reach an output, and a registered one none, since the
-# outputs then follow it only at a clock edge.
+# outputs then follow it only at a clock edge. The latest path names the
+# register whose clear it crosses.
 set rows {}
 foreach reset [concat $gated $registered] {
   set reached 0
@@ -59,7 +75,9 @@ foreach reset [concat $gated $registered] {
       if {$latest eq "" || $earliest eq ""} {
         error "reset_outputs: $reset to $output ($edge) has only one of its earliest and latest paths"
       }
-      lappend rows [format "%s\t%s\t%s\t%.2f\t%.2f" $reset $output $edge $earliest $latest]
+      lassign $latest latest through
+      lassign $earliest earliest
+      lappend rows [format "%s\t%s\t%s\t%s\t%.2f\t%.2f" $reset $output $edge $through $earliest $latest]
       incr reached
     }
   }
@@ -73,7 +91,7 @@ foreach reset [concat $gated $registered] {
 }
 
 set channel [open $::env(RESET_TABLE) w]
-puts $channel "reset\toutput\tedge\tmin_ps\tmax_ps"
+puts $channel "reset\toutput\tedge\tthrough\tmin_ps\tmax_ps"
 puts $channel [join $rows \n]
 close $channel
 puts "reset_outputs: $::env(RESET_TABLE)"

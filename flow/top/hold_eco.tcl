@@ -333,8 +333,25 @@ while {1} {
   set channel [open $log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
   close $channel
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 4} {
     error "hold_eco: detailed_route failed on attempt $attempt: $message"
+  }
+
+  # Run 031 stopped with DRT-1231 on three attempts, at pins of registers
+  # that no new cell stood near. After two such attempts every signal net
+  # but the clocks loses its wires and keeps its guides, and is routed again.
+  if {$attempt >= 2} {
+    puts "hold_eco: DRT-1231 again on attempt $attempt, so every signal net is routed again"
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        dict set rerouted [$net getName] $net
+        odb::dbWire_destroy $wire
+      }
+    }
+    incr attempt
+    continue
   }
   foreach {line pin} $pins {
     set split [string last / $pin]
