@@ -53,6 +53,11 @@ module fbc_tb;
     bit  last;
   } expected_t;
 
+  typedef struct {
+    logic [3:0] id;
+    bit         last;
+  } written_t;
+
   // clocks and resets
   logic clk          = 1'b0;
   logic pclk         = 1'b0;
@@ -60,7 +65,9 @@ module fbc_tb;
   logic presetn      = 1'b0;
   logic memory_rst_n = 1'b0;
   logic checks_on    = 1'b0;
+  bit   clk_running  = 1'b1;
 
+  // clk stops after a whole cycle and restarts with a whole low phase
   initial begin
     real period_ns;
     real high_ns;
@@ -69,6 +76,7 @@ module fbc_tb;
     end
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
+      wait (clk_running);
       #(period_ns - high_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
@@ -189,6 +197,7 @@ module fbc_tb;
   logic [2047:0] burst_data;
   logic          response_done;
   logic [1:0]    response_code;
+  logic [3:0]    response_id;
   int            outstanding;
   int            memory_errors;
 
@@ -223,6 +232,7 @@ module fbc_tb;
     .burst_data    (burst_data),
     .response_done (response_done),
     .response_code (response_code),
+    .response_id   (response_id),
     .outstanding   (outstanding),
     .error_count   (memory_errors)
   );
@@ -401,7 +411,7 @@ module fbc_tb;
   int        beats_dropped = 0;
   longint    start_cycles[$];
   expected_t expected_queue[$];
-  bit        last_flags[$];
+  written_t  awaiting_response[$];
 
   setup_t    frame_new[256];
   setup_t    frame_old[256];
@@ -454,6 +464,7 @@ module fbc_tb;
 
   function automatic void check_burst();
     expected_t    entry;
+    written_t     written;
     setup_t       setup;
     int           slot;
     logic [127:0] expected_beat;
@@ -464,7 +475,6 @@ module fbc_tb;
       return;
     end
     entry = expected_queue.pop_front();
-    last_flags.push_back(entry.last);
     bursts_checked++;
 
     // a frame that started during a commit takes either copy, never a mixture
@@ -475,6 +485,9 @@ module fbc_tb;
                (frame_choice[slot] == 1) ? "old" : "new");
     end
     setup = (frame_choice[slot] == 1) ? frame_old[slot] : frame_new[slot];
+    written.id   = burst_id;
+    written.last = entry.last;
+    awaiting_response.push_back(written);
 
     if (burst_address != tile_address(setup, entry.index)) begin
       fail($sformatf("%s, frame %0d index %0d: awaddr expected 0x%010h got 0x%010h",
@@ -494,33 +507,64 @@ module fbc_tb;
     end
   endfunction
 
+  // a response completes the oldest burst written with its ID
+  function automatic void take_response();
+    int found;
+    responses_seen++;
+    response_cycles.push_back(cycle);
+    if (response_code[1]) begin
+      errors_seen++;
+      error_cycles.push_back(cycle);
+    end
+    found = -1;
+    foreach (awaiting_response[i]) begin
+      if (awaiting_response[i].id == response_id) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("response with BID %0h for no burst written with that ID", response_id));
+      return;
+    end
+    if (awaiting_response[found].last) begin
+      frames_finished++;
+      frame_cycles.push_back(cycle);
+    end
+    awaiting_response.delete(found);
+  endfunction
+
+  function automatic void forget_traffic();
+    waiting_for_frame = 1'b1;
+    beat_in_tile      = 0;
+    expected_queue.delete();
+    awaiting_response.delete();
+  endfunction
+
+  // a reset shorter than a clock period still drops everything in flight
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen = 1'b1;
+  end
+
   // bursts finished before a reset are still checked, so the scoreboard runs first
   always @(posedge clk) begin
     cycle++;
 
     if (response_done) begin
-      responses_seen++;
-      response_cycles.push_back(cycle);
-      if (response_code[1]) begin
-        errors_seen++;
-        error_cycles.push_back(cycle);
-      end
-      if (last_flags.size() > 0 && last_flags.pop_front()) begin
-        frames_finished++;
-        frame_cycles.push_back(cycle);
-      end
+      take_response();
     end
 
     if (burst_done) begin
       check_burst();
     end
 
-    if (!rst_n) begin
-      waiting_for_frame = 1'b1;
-      beat_in_tile      = 0;
-      expected_queue.delete();
-      last_flags.delete();
-    end else if (s_axis_tvalid && s_axis_tready) begin
+    if (!rst_n || reset_seen) begin
+      forget_traffic();
+      reset_seen = 1'b0;
+    end
+    if (rst_n && s_axis_tvalid && s_axis_tready) begin
       if (waiting_for_frame && !s_axis_tuser) begin
         beats_dropped++;
       end else begin
@@ -662,12 +706,12 @@ module fbc_tb;
     int waited;
     waited = 0;
     while ((with_source && u_source.beats_waiting() > 0) || expected_queue.size() > 0 ||
-           last_flags.size() > 0 || outstanding > 0) begin
+           awaiting_response.size() > 0 || outstanding > 0) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("%s: not drained after %0d cycles, %0d beats at the source, %0d bursts and %0d responses missing",
-                       label, limit, u_source.beats_waiting(), expected_queue.size(), last_flags.size()));
+                       label, limit, u_source.beats_waiting(), expected_queue.size(), awaiting_response.size()));
         return;
       end
     end
@@ -1419,9 +1463,9 @@ module fbc_tb;
           for (int reads = 0; reads < 200; reads++) begin
             apb_read(STATUS_ADDRESS, status);
             if (status[STATUS_IDLE]) begin
-              if (expected_queue.size() > 0 || last_flags.size() > 0 || outstanding > 0 || beat_in_tile != 0) begin
+              if (expected_queue.size() > 0 || awaiting_response.size() > 0 || outstanding > 0 || beat_in_tile != 0) begin
                 fail($sformatf("stop and idle, offset %0d: STATUS.IDLE read 1 with %0d bursts and %0d responses due",
-                               offsets[trial], expected_queue.size(), last_flags.size()));
+                               offsets[trial], expected_queue.size(), awaiting_response.size()));
               end
               break;
             end
