@@ -83,7 +83,8 @@
       "+test=registers",
       "+test=stop_idle",
       "+test=counters",
-      "+test=random"
+      "+test=random",
+      "+test=axi_order"
     ]
   },
   "spec": "doc/specification.rst",

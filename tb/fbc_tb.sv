@@ -1660,6 +1660,150 @@ module fbc_tb;
              tiles_discarded, frames_finished, errors_seen);
   endtask
 
+  // responses out of order and AWREADY after W
+  task automatic watch_frame_interrupt(ref bit running);
+    bit reported;
+    reported = 1'b0;
+    while (running) begin
+      @(negedge pclk);
+      if (apb_irq && frames_finished == 0 && !reported) begin
+        reported = 1'b1;
+        fail("apb_irq raised for a frame before its last response");
+      end
+    end
+  endtask
+
+  // FRAMES_DONE reaches pclk at most 40 clk cycles after the frame's last response
+  task automatic check_frames_done(input string label, output bit wrong);
+    logic [31:0] data;
+    int          oldest;
+    wrong = 1'b0;
+    apb_read(FRAMES_DONE_ADDRESS, data);
+    oldest = events_before(frame_cycles, cycle - 40);
+    if (data > 32'(frames_finished)) begin
+      wrong = 1'b1;
+      fail($sformatf("%s: frame counted before its last response, FRAMES_DONE %0d with %0d frames complete",
+                     label, data, frames_finished));
+    end else if (data < 32'(oldest)) begin
+      wrong = 1'b1;
+      fail($sformatf("%s: FRAMES_DONE %0d, expected at least %0d", label, data, oldest));
+    end
+    apb_read(IRQ_STATUS_ADDRESS, data);
+    if (data[IRQ_FRAME] && frames_finished == 0) begin
+      wrong = 1'b1;
+      fail($sformatf("%s: IRQ_STATUS.FRAME set before the frame's last response", label));
+    end
+  endtask
+
+  task automatic run_axi_order();
+    setup_t frame_a;
+    setup_t frame_b;
+    setup_t setup;
+    int     seen;
+    int     checked;
+    int     waited;
+    int     lengths[4] = '{2, 1, 1, 3};
+    bit     running;
+    bit     wrong;
+
+    u_memory.response_delay_min = 1;
+    u_memory.response_delay_max = 4;
+    u_memory.reorder_responses  = 1'b1;
+    apb_write(IRQ_ENABLE_ADDRESS, 32'h1 << IRQ_FRAME);
+
+    // frame A under ID 0, then frame B under ID 1, and B's first response ahead of A's
+    frame_a = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h0, base: 32'h0900_0000, tiles: 16'd1};
+    frame_b = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h1, base: 32'h0900_0100, tiles: 16'd2};
+    apply_setup(frame_a);
+    push_tile(pick(NATURAL, 0), 1'b1);
+    wait_started(1, 2000, "axi order");
+    apply_setup(frame_b);
+    push_tile(pick(NATURAL, 1), 1'b1);
+    push_tile(pick(NATURAL, 2), 1'b0);
+
+    running = 1'b1;
+    fork
+      watch_frame_interrupt(running);
+      begin
+        seen   = 0;
+        waited = 0;
+        while (responses_seen < 3 && waited < 6000) begin
+          if (u_memory.reordered > seen) begin
+            seen = u_memory.reordered;
+            repeat (8) @(posedge pclk);
+            check_frames_done($sformatf("response %0d of another ID ahead of an older one", seen), wrong);
+          end
+          @(posedge clk);
+          waited++;
+        end
+        wait_drained(1'b1, 4000, "axi order, frames A and B");
+        running = 1'b0;
+      end
+    join
+    $display("axi order: %0d responses returned ahead of an older one of another ID", u_memory.reordered);
+    expect_register(TILES_DONE_ADDRESS, 32'd3, "TILES_DONE after frames A and B");
+    expect_register(FRAMES_DONE_ADDRESS, 32'd2, "FRAMES_DONE after frames A and B");
+    expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_FRAME, "IRQ_STATUS after frames A and B");
+    apb_write(IRQ_STATUS_ADDRESS, 32'hF);
+
+    // four frames under IDs 2 and 3, FRAMES_DONE read throughout
+    running = 1'b1;
+    fork
+      begin
+        wrong = 1'b0;
+        while (running) begin
+          if (!wrong) begin
+            check_frames_done("four frames under two IDs", wrong);
+          end
+          repeat (3) @(posedge pclk);
+        end
+      end
+      begin
+        checked = bursts_checked;
+        foreach (lengths[frame_number]) begin
+          setup = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'(2 + frame_number % 2),
+                    base: 32'h0910_0000 + 32'h100 * frame_number, tiles: 16'(lengths[frame_number])};
+          apply_setup(setup);
+          for (int i = 0; i < lengths[frame_number]; i++) begin
+            push_tile(pick(CORNER, 4 * frame_number + i), i == 0);
+          end
+
+          // the next commit waits for this frame's first beat
+          for (int waited = 0; waited < 4000 && u_source.beats_waiting() >= 32 * lengths[frame_number]; waited++) begin
+            @(posedge clk);
+          end
+        end
+        wait_drained(1'b1, 8000, "axi order, four frames");
+        running = 1'b0;
+      end
+    join
+    if (bursts_checked != checked + 7 || frames_finished != 6) begin
+      fail($sformatf("axi order: %0d bursts and %0d frames, expected %0d and 6", bursts_checked - checked, frames_finished, 7));
+    end
+    expect_register(FRAMES_DONE_ADDRESS, 32'd6, "FRAMES_DONE after six frames");
+    $display("axi order: %0d responses returned ahead of an older one of another ID", u_memory.reordered);
+    u_memory.reorder_responses = 1'b0;
+
+    // AWREADY only once the burst's first W beat is offered
+    u_memory.address_after_data = 1'b1;
+    setup = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h4, base: 32'h0A00_0000, tiles: 16'd8};
+    apply_setup(setup);
+    checked = bursts_checked;
+    for (int i = 0; i < 8; i++) begin
+      push_tile(pick(WORKLOAD, i), i == 0);
+    end
+    waited = 0;
+    while ((bursts_checked < checked + 8 || outstanding > 0) && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bursts_checked != checked + 8 || outstanding != 0) begin
+      fail($sformatf("W held for AWREADY: %0d of 8 bursts written and %0d outstanding after %0d cycles, m_axi_awvalid %b m_axi_wvalid %b",
+                     bursts_checked - checked, outstanding, waited, m_axi_awvalid, m_axi_wvalid));
+    end
+    u_memory.address_after_data = 1'b0;
+  endtask
+
   // Each test runs in its own process. Verilator inlines every task into its caller, and a single
   // process holding all tests takes minutes to compile.
   string test = "workload";
@@ -1755,6 +1899,14 @@ module fbc_tb;
   end
 
   initial begin
+    @(test_start);
+    if (test == "axi_order") begin
+      run_axi_order();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
     real limit_us;
 
     void'($value$plusargs("test=%s", test));
@@ -1772,7 +1924,7 @@ module fbc_tb;
     start_up();
     $display("test %s", test);
     if (!(test inside {"workload", "content", "backpressure", "errors", "frames", "core_reset", "apb_reset",
-                       "registers", "stop_idle", "counters", "random"})) begin
+                       "registers", "stop_idle", "counters", "random", "axi_order"})) begin
       fail($sformatf("unknown test %s", test));
       test_done = 1'b1;
     end
