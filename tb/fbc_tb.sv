@@ -1294,6 +1294,120 @@ module fbc_tb;
     apb_write(IRQ_STATUS_ADDRESS, 32'hF);
   endtask
 
+  // sensor restarts
+  longint pclk_edges = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+  end
+
+  task automatic access_at(input logic write, input logic [11:0] address, input logic [31:0] data, input longint end_edge,
+                           output logic [31:0] read_data);
+    logic slave_error;
+    wait (pclk_edges >= end_edge - 2);
+    u_apb.access(write, address, data, read_data, slave_error);
+    if (pclk_edges != end_edge || slave_error) begin
+      fail($sformatf("bench: access to 0x%03h ended at edge %0d with pslverr %b, expected edge %0d",
+                     address, pclk_edges, slave_error, end_edge));
+    end
+  endtask
+
+  // The second START ends its access phase distance edges after the first. SENSOR_DATA is read at
+  // every second edge from then on, starting one edge later in phase 1, and apb_irq shows
+  // SENSOR_DONE at every edge.
+  task automatic sensor_restart(input logic [31:0] first_control, input int distance, input int phase);
+    logic [31:0] expected_data;
+    logic [31:0] data;
+    longint      first_start;
+    longint      second_start;
+    longint      clear_edge;
+    longint      end_edge;
+    longint      now;
+    longint      last_edge;
+    bit          clearing;
+    bit          early;
+    bit          known;
+    bit          wanted;
+    bit          watching;
+    bit          data_wrong;
+    bit          irq_wrong;
+    string       name;
+
+    name          = $sformatf("sensor restart, 0x%02h then 0x13 %0d edges later, pass %0d", first_control, distance, phase);
+    expected_data = 32'h8001_0000 | fbc_sensor_stimulus::voltage_code;
+    clearing      = distance >= SENSOR_DONE_CYCLES;
+
+    apb_write(SENSOR_CTRL_ADDRESS, first_control);
+    first_start  = pclk_edges;
+    second_start = first_start + distance;
+    clear_edge   = second_start + 2;
+    last_edge    = second_start + SENSOR_DONE_CYCLES + 5;
+
+    watching   = 1'b1;
+    data_wrong = 1'b0;
+    irq_wrong  = 1'b0;
+    fork
+      begin
+        access_at(1'b1, SENSOR_CTRL_ADDRESS, 32'h13, second_start, data);
+        end_edge = second_start + 2 + phase;
+        if (clearing) begin
+          access_at(1'b1, IRQ_STATUS_ADDRESS, 32'h1 << IRQ_SENSOR_DONE, clear_edge, data);
+          end_edge = clear_edge + 2 + phase;
+        end
+        while (end_edge <= last_edge) begin
+          access_at(1'b0, SENSOR_DATA_ADDRESS, 32'h0, end_edge, data);
+          early = end_edge - 1 < second_start + SENSOR_DONE_CYCLES;
+          if (!data_wrong && (early ? data[31] : data != expected_data)) begin
+            data_wrong = 1'b1;
+            fail($sformatf("%s: SENSOR_DATA 0x%08h at edge %0d after the first START, expected %s", name, data,
+                           end_edge - first_start, early ? "VALID 0" : $sformatf("0x%08h", expected_data)));
+          end
+          end_edge += 2;
+        end
+        watching = 1'b0;
+      end
+
+      // the first conversion's SENSOR_DONE is free when it ends at the second START
+      begin
+        while (watching) begin
+          @(negedge pclk);
+          now = pclk_edges;
+          if (now >= second_start + SENSOR_DONE_CYCLES) begin
+            wanted = 1'b1;
+            known  = 1'b1;
+          end else if (clearing && now >= first_start + SENSOR_DONE_CYCLES && now < clear_edge) begin
+            wanted = 1'b1;
+            known  = distance > SENSOR_DONE_CYCLES;
+          end else begin
+            wanted = 1'b0;
+            known  = 1'b1;
+          end
+          if (!irq_wrong && known && apb_irq != wanted) begin
+            irq_wrong = 1'b1;
+            fail($sformatf("%s: SENSOR_DONE %0s at edge %0d after the first START", name, apb_irq ? "set" : "clear",
+                           now - first_start));
+          end
+        end
+      end
+    join
+    apb_write(IRQ_STATUS_ADDRESS, 32'hF);
+  endtask
+
+  task automatic sensor_restarts();
+    fbc_sensor_stimulus::temperature_code = 32'h12C;
+    fbc_sensor_stimulus::voltage_code     = 32'h2BC;
+    apb_write(SENSOR_LIMIT_ADDRESS, 32'h3FF);
+    apb_write(IRQ_ENABLE_ADDRESS, 32'h1 << IRQ_SENSOR_DONE);
+    apb_write(IRQ_STATUS_ADDRESS, 32'hF);
+    for (int distance = 2; distance <= 13; distance++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        sensor_restart(32'h11, distance, phase);
+        sensor_restart(32'h13, distance, phase);
+      end
+    end
+    apb_write(IRQ_ENABLE_ADDRESS, 32'h0);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     int          done_cycles;
@@ -1414,6 +1528,7 @@ module fbc_tb;
     apb_write(IRQ_STATUS_ADDRESS, 32'hF);
 
     sensor_collision();
+    sensor_restarts();
     apb_write(IRQ_ENABLE_ADDRESS, 32'h0);
     apb_write(SENSOR_CTRL_ADDRESS, 32'h0);
     expect_register(IRQ_STATUS_ADDRESS, 32'h0, "IRQ_STATUS at the end");
