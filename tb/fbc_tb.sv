@@ -485,6 +485,10 @@ module fbc_tb;
                (frame_choice[slot] == 1) ? "old" : "new");
     end
     setup = (frame_choice[slot] == 1) ? frame_old[slot] : frame_new[slot];
+    if (!setup.enable) begin
+      fail($sformatf("%s, frame %0d: tile written under a copy with ENABLE 0 (awaddr 0x%010h, awid %0h)",
+                     tile_name(entry.tile), entry.frame, burst_address, burst_id));
+    end
     written.id   = burst_id;
     written.last = entry.last;
     awaiting_response.push_back(written);
@@ -1542,6 +1546,51 @@ module fbc_tb;
     end
   endtask
 
+  // A commit that stops dealing and moves the frame meets a frame's first beat, which is offered
+  // 0 to 27 clk cycles after the commit's write begins. The new copy then lands before, inside
+  // and after the cycles from the dealer's decision on the beat to its taking the frame's settings.
+  task automatic stop_meets_frame_start();
+    setup_t running;
+    setup_t stopping;
+    int     started;
+    int     taken;
+
+    running  = '{enable: 1'b1, cache: 4'h9, prot: 3'h4, id: 4'h9, base: 32'h0011_B300, tiles: 16'd1};
+    stopping = '{enable: 1'b0, cache: 4'hB, prot: 3'h3, id: 4'h0, base: 32'h0011_C1F0, tiles: 16'd1};
+    apply_setup(running);
+    taken = 0;
+    for (int offset = 0; offset < 28; offset++) begin
+      started = tiles_started;
+      apb_write(FRAME_BASE_ADDRESS, stopping.base);
+      apb_write(CTRL_ADDRESS, ctrl_value(stopping));
+      fork
+        apb_write(COMMIT_ADDRESS, 32'h1);
+        begin
+          wait_cycles(offset);
+          push_tile(pick(CORNER, offset), 1'b1);
+        end
+      join
+      wait_status(STATUS_COMMIT_PENDING, 1'b0, 50, "stop meeting a frame start");
+      commit_open = 1'b0;
+      wait_cycles(40);
+      if (tiles_started != started) begin
+        taken++;
+      end
+
+      apb_write(FRAME_BASE_ADDRESS, running.base);
+      apb_write(CTRL_ADDRESS, ctrl_value(running));
+      commit();
+      for (int waited = 0; waited < 2000 && u_source.beats_waiting() > 0; waited++) begin
+        @(posedge clk);
+      end
+      if (tiles_started != started + 1) begin
+        fail($sformatf("stop meeting a frame start, offset %0d: %0d tiles dealt, expected 1", offset, tiles_started - started));
+      end
+    end
+    wait_drained(1'b1, 3000, "stop meeting a frame start");
+    $display("stop meeting a frame start: tile taken before the stop in %0d of 28 trials", taken);
+  endtask
+
   // stop committed as a tile arrives
   task automatic run_stop_idle();
     setup_t      setup;
@@ -1613,6 +1662,11 @@ module fbc_tb;
     $display("stop and idle: tile taken before the stop in %0d of %0d trials", accepted_count, $size(offsets));
     if (bursts_checked != 1 + $size(offsets)) begin
       fail($sformatf("stop and idle: %0d bursts checked, expected %0d", bursts_checked, 1 + $size(offsets)));
+    end
+
+    stop_meets_frame_start();
+    if (bursts_checked != 1 + $size(offsets) + 28) begin
+      fail($sformatf("stop meeting a frame start: %0d bursts checked, expected 28", bursts_checked - 1 - $size(offsets)));
     end
     expect_register(STATUS_ADDRESS, 32'h1 << STATUS_IDLE, "STATUS at the end");
   endtask
