@@ -75,6 +75,9 @@ module fbc_tb;
       period_ns = 1.111;
     end
     high_ns = $floor(period_ns * 500.0) / 1000.0;
+    if ($test$plusargs("test=core_reset")) begin
+      clk_running = 1'b0;
+    end
     forever begin
       wait (clk_running);
       #(period_ns - high_ns) clk = 1'b1;
@@ -264,6 +267,43 @@ module fbc_tb;
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
     end
   endfunction
+
+  // clk side outputs in a core reset
+  // They must be low from the assertion of rst_n until the second clk edge after its release, when
+  // the synchronizer lets the clk domain out of reset, whether or not a clk edge falls in between.
+  bit core_held     = 1'b0;
+  int release_edges = 0;
+
+  function automatic void check_reset_outputs();
+    if (s_axis_tready !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_bready !== 1'b0) begin
+      fail($sformatf("outputs open while the clk domain is in reset, %0d clk edges after the release of rst_n: s_axis_tready %b m_axi_awvalid %b m_axi_wvalid %b m_axi_bready %b",
+                     release_edges, s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready));
+    end
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_held     = 1'b1;
+    release_edges = 0;
+    #0.001;
+    if (core_held) begin
+      check_reset_outputs();
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_held && rst_n) begin
+      release_edges++;
+      if (release_edges == 2) begin
+        core_held = 1'b0;
+      end
+    end
+  end
+
+  always @(s_axis_tready or m_axi_awvalid or m_axi_wvalid or m_axi_bready) begin
+    if (core_held) begin
+      check_reset_outputs();
+    end
+  end
 
   // vectors
   logic [127:0] tile_beats[CAPACITY * 32];
@@ -725,18 +765,34 @@ module fbc_tb;
   endtask
 
   // start-up
+  // In the core reset run, rst_n is asserted and released before clk has its first edge.
   task automatic start_up();
-    rst_n        = 1'b0;
     presetn      = 1'b0;
     memory_rst_n = 1'b0;
-    repeat (8) @(posedge pclk);
-    checks_on = 1'b1;
-    #1.3;
-    presetn = 1'b1;
-    repeat (5) @(posedge clk);
-    #0.2;
-    rst_n        = 1'b1;
-    memory_rst_n = 1'b1;
+    if (!$test$plusargs("test=core_reset")) begin
+      rst_n = 1'b0;
+      repeat (8) @(posedge pclk);
+      checks_on = 1'b1;
+      #1.3;
+      presetn = 1'b1;
+      repeat (5) @(posedge clk);
+      #0.2;
+      rst_n        = 1'b1;
+      memory_rst_n = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+      #0.2;
+      rst_n = 1'b0;
+      repeat (8) @(posedge pclk);
+      checks_on = 1'b1;
+      #1.3;
+      presetn = 1'b1;
+      #3.0;
+      rst_n        = 1'b1;
+      memory_rst_n = 1'b1;
+      #4.0;
+      clk_running = 1'b1;
+    end
     wait_status(STATUS_CORE_RESET, 1'b0, 50, "start-up");
     wait_status(STATUS_COMMIT_PENDING, 1'b0, 50, "start-up copy");
   endtask
@@ -1046,6 +1102,109 @@ module fbc_tb;
   endtask
 
 
+  // short core resets
+  task automatic wait_tready_rise(input int kind, input int limit, input string label);
+    logic earlier;
+    bit   found;
+    found  = 1'b0;
+    earlier = s_axis_tready;
+    for (int waited = 0; waited < limit && !found; waited++) begin
+      @(posedge clk);
+      #0.1;
+      case (kind)
+        0:       found = s_axis_tready && !earlier && s_axis_tvalid && s_axis_tuser;
+        1:       found = s_axis_tready && !earlier && m_axi_awvalid;
+        default: found = s_axis_tready && !earlier && m_axi_wvalid && m_axi_bready;
+      endcase
+      earlier = s_axis_tready;
+    end
+    if (!found) begin
+      fail($sformatf("bench: %s, no edge at which s_axis_tready rose in %0d cycles", label, limit));
+    end
+  endtask
+
+  // Each pulse of rst_n lasts 0.3 ns with no clk edge inside, right after an edge at which
+  // s_axis_tready rose. The last one is asserted and released while clk is stopped.
+  task automatic short_core_resets(output int dropped);
+    string label[4] = '{"a frame's first beat", "AW held", "W held", "clk stopped"};
+    int    started;
+    int    checked;
+    int    frame_tiles;
+
+    dropped = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      started     = tiles_started;
+      checked     = bursts_checked;
+      frame_tiles = (kind == 0) ? 4 : 16;
+      for (int i = 0; i < frame_tiles; i++) begin
+        push_tile(pick(NATURAL, 3 * kind + i), i == 0);
+      end
+
+      case (kind)
+        0: ;
+        1, 3: begin
+          wait_started(started + 2, 3000, "short core reset");
+          u_memory.hold_ready = 1'b1;
+        end
+        default: begin
+          wait_started(started + 2, 3000, "short core reset");
+          u_memory.w_stall_percent = 100;
+        end
+      endcase
+
+      if (kind < 3) begin
+        wait_tready_rise(kind, 3000, {"short core reset, ", label[kind]});
+        rst_n        = 1'b0;
+        memory_rst_n = 1'b0;
+        #0.3;
+        rst_n        = 1'b1;
+        memory_rst_n = 1'b1;
+      end else begin
+        for (int waited = 0; waited < 3000 && !m_axi_awvalid; waited++) begin
+          @(posedge clk);
+        end
+        @(posedge clk);
+        #0.1;
+        clk_running = 1'b0;
+        #2.0;
+        rst_n        = 1'b0;
+        memory_rst_n = 1'b0;
+        #1.0;
+        rst_n        = 1'b1;
+        memory_rst_n = 1'b1;
+        #1.0;
+        clk_running = 1'b1;
+      end
+      u_memory.hold_ready      = 1'b0;
+      u_memory.w_stall_percent = 0;
+
+      // a frame's first beat must stay with the source and start its frame after the reset
+      if (kind == 0) begin
+        wait_drained(1'b1, 5000, {"short core reset, ", label[kind]});
+        if (bursts_checked != checked + frame_tiles) begin
+          fail($sformatf("short core reset on %s: %0d bursts, expected %0d", label[kind],
+                         bursts_checked - checked, frame_tiles));
+        end
+        continue;
+      end
+
+      dropped += u_source.beats_waiting();
+      for (int waited = 0; waited < 4000 && u_source.beats_waiting() > 0; waited++) begin
+        @(posedge clk);
+      end
+      checked = bursts_checked;
+      started = tiles_started;
+      for (int i = 0; i < 4; i++) begin
+        push_tile(pick(CORNER, kind + i), i == 0);
+      end
+      wait_drained(1'b1, 5000, {"short core reset, ", label[kind]});
+      if (tiles_started != started + 4 || bursts_checked != checked + 4) begin
+        fail($sformatf("short core reset, %s: %0d tiles and %0d bursts in the next frame, expected 4 and 4",
+                       label[kind], tiles_started - started, bursts_checked - checked));
+      end
+    end
+  endtask
+
   // core reset alone
   task automatic run_core_reset();
     setup_t setup;
@@ -1055,6 +1214,7 @@ module fbc_tb;
     int     checked;
     int     started;
     int     dropped;
+    int     pulse_dropped;
     int     slow;
 
     setup = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h6, base: 32'h5000_0000, tiles: 16'd64};
@@ -1117,6 +1277,9 @@ module fbc_tb;
                        tiles_started - started, bursts_checked - checked, round));
       end
     end
+
+    short_core_resets(pulse_dropped);
+    dropped += pulse_dropped;
 
     started = tiles_started;
     checked = bursts_checked;
