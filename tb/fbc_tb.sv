@@ -53,6 +53,11 @@ module fbc_tb;
     bit  last;
   } expected_t;
 
+  typedef struct {
+    logic [3:0] id;
+    bit         last;
+  } written_t;
+
   // clocks and resets
   logic clk          = 1'b0;
   logic pclk         = 1'b0;
@@ -60,7 +65,9 @@ module fbc_tb;
   logic presetn      = 1'b0;
   logic memory_rst_n = 1'b0;
   logic checks_on    = 1'b0;
+  bit   clk_running  = 1'b1;
 
+  // clk stops after a whole cycle and restarts with a whole low phase
   initial begin
     real period_ns;
     real high_ns;
@@ -68,7 +75,11 @@ module fbc_tb;
       period_ns = 1.111;
     end
     high_ns = $floor(period_ns * 500.0) / 1000.0;
+    if ($test$plusargs("test=core_reset")) begin
+      clk_running = 1'b0;
+    end
     forever begin
+      wait (clk_running);
       #(period_ns - high_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
@@ -189,6 +200,7 @@ module fbc_tb;
   logic [2047:0] burst_data;
   logic          response_done;
   logic [1:0]    response_code;
+  logic [3:0]    response_id;
   int            outstanding;
   int            memory_errors;
 
@@ -223,6 +235,7 @@ module fbc_tb;
     .burst_data    (burst_data),
     .response_done (response_done),
     .response_code (response_code),
+    .response_id   (response_id),
     .outstanding   (outstanding),
     .error_count   (memory_errors)
   );
@@ -254,6 +267,43 @@ module fbc_tb;
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
     end
   endfunction
+
+  // clk side outputs in a core reset
+  // They must be low from the assertion of rst_n until the second clk edge after its release, when
+  // the synchronizer lets the clk domain out of reset, whether or not a clk edge falls in between.
+  bit core_held     = 1'b0;
+  int release_edges = 0;
+
+  function automatic void check_reset_outputs();
+    if (s_axis_tready !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_bready !== 1'b0) begin
+      fail($sformatf("outputs open while the clk domain is in reset, %0d clk edges after the release of rst_n: s_axis_tready %b m_axi_awvalid %b m_axi_wvalid %b m_axi_bready %b",
+                     release_edges, s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready));
+    end
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_held     = 1'b1;
+    release_edges = 0;
+    #0.001;
+    if (core_held) begin
+      check_reset_outputs();
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_held && rst_n) begin
+      release_edges++;
+      if (release_edges == 2) begin
+        core_held = 1'b0;
+      end
+    end
+  end
+
+  always @(s_axis_tready or m_axi_awvalid or m_axi_wvalid or m_axi_bready) begin
+    if (core_held) begin
+      check_reset_outputs();
+    end
+  end
 
   // vectors
   logic [127:0] tile_beats[CAPACITY * 32];
@@ -401,7 +451,7 @@ module fbc_tb;
   int        beats_dropped = 0;
   longint    start_cycles[$];
   expected_t expected_queue[$];
-  bit        last_flags[$];
+  written_t  awaiting_response[$];
 
   setup_t    frame_new[256];
   setup_t    frame_old[256];
@@ -454,6 +504,7 @@ module fbc_tb;
 
   function automatic void check_burst();
     expected_t    entry;
+    written_t     written;
     setup_t       setup;
     int           slot;
     logic [127:0] expected_beat;
@@ -464,7 +515,6 @@ module fbc_tb;
       return;
     end
     entry = expected_queue.pop_front();
-    last_flags.push_back(entry.last);
     bursts_checked++;
 
     // a frame that started during a commit takes either copy, never a mixture
@@ -475,6 +525,13 @@ module fbc_tb;
                (frame_choice[slot] == 1) ? "old" : "new");
     end
     setup = (frame_choice[slot] == 1) ? frame_old[slot] : frame_new[slot];
+    if (!setup.enable) begin
+      fail($sformatf("%s, frame %0d: tile written under a copy with ENABLE 0 (awaddr 0x%010h, awid %0h)",
+                     tile_name(entry.tile), entry.frame, burst_address, burst_id));
+    end
+    written.id   = burst_id;
+    written.last = entry.last;
+    awaiting_response.push_back(written);
 
     if (burst_address != tile_address(setup, entry.index)) begin
       fail($sformatf("%s, frame %0d index %0d: awaddr expected 0x%010h got 0x%010h",
@@ -494,33 +551,64 @@ module fbc_tb;
     end
   endfunction
 
+  // a response completes the oldest burst written with its ID
+  function automatic void take_response();
+    int found;
+    responses_seen++;
+    response_cycles.push_back(cycle);
+    if (response_code[1]) begin
+      errors_seen++;
+      error_cycles.push_back(cycle);
+    end
+    found = -1;
+    foreach (awaiting_response[i]) begin
+      if (awaiting_response[i].id == response_id) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("response with BID %0h for no burst written with that ID", response_id));
+      return;
+    end
+    if (awaiting_response[found].last) begin
+      frames_finished++;
+      frame_cycles.push_back(cycle);
+    end
+    awaiting_response.delete(found);
+  endfunction
+
+  function automatic void forget_traffic();
+    waiting_for_frame = 1'b1;
+    beat_in_tile      = 0;
+    expected_queue.delete();
+    awaiting_response.delete();
+  endfunction
+
+  // a reset shorter than a clock period still drops everything in flight
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen = 1'b1;
+  end
+
   // bursts finished before a reset are still checked, so the scoreboard runs first
   always @(posedge clk) begin
     cycle++;
 
     if (response_done) begin
-      responses_seen++;
-      response_cycles.push_back(cycle);
-      if (response_code[1]) begin
-        errors_seen++;
-        error_cycles.push_back(cycle);
-      end
-      if (last_flags.size() > 0 && last_flags.pop_front()) begin
-        frames_finished++;
-        frame_cycles.push_back(cycle);
-      end
+      take_response();
     end
 
     if (burst_done) begin
       check_burst();
     end
 
-    if (!rst_n) begin
-      waiting_for_frame = 1'b1;
-      beat_in_tile      = 0;
-      expected_queue.delete();
-      last_flags.delete();
-    end else if (s_axis_tvalid && s_axis_tready) begin
+    if (!rst_n || reset_seen) begin
+      forget_traffic();
+      reset_seen = 1'b0;
+    end
+    if (rst_n && s_axis_tvalid && s_axis_tready) begin
       if (waiting_for_frame && !s_axis_tuser) begin
         beats_dropped++;
       end else begin
@@ -662,12 +750,12 @@ module fbc_tb;
     int waited;
     waited = 0;
     while ((with_source && u_source.beats_waiting() > 0) || expected_queue.size() > 0 ||
-           last_flags.size() > 0 || outstanding > 0) begin
+           awaiting_response.size() > 0 || outstanding > 0) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("%s: not drained after %0d cycles, %0d beats at the source, %0d bursts and %0d responses missing",
-                       label, limit, u_source.beats_waiting(), expected_queue.size(), last_flags.size()));
+                       label, limit, u_source.beats_waiting(), expected_queue.size(), awaiting_response.size()));
         return;
       end
     end
@@ -677,18 +765,34 @@ module fbc_tb;
   endtask
 
   // start-up
+  // In the core reset run, rst_n is asserted and released before clk has its first edge.
   task automatic start_up();
-    rst_n        = 1'b0;
     presetn      = 1'b0;
     memory_rst_n = 1'b0;
-    repeat (8) @(posedge pclk);
-    checks_on = 1'b1;
-    #1.3;
-    presetn = 1'b1;
-    repeat (5) @(posedge clk);
-    #0.2;
-    rst_n        = 1'b1;
-    memory_rst_n = 1'b1;
+    if (!$test$plusargs("test=core_reset")) begin
+      rst_n = 1'b0;
+      repeat (8) @(posedge pclk);
+      checks_on = 1'b1;
+      #1.3;
+      presetn = 1'b1;
+      repeat (5) @(posedge clk);
+      #0.2;
+      rst_n        = 1'b1;
+      memory_rst_n = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+      #0.2;
+      rst_n = 1'b0;
+      repeat (8) @(posedge pclk);
+      checks_on = 1'b1;
+      #1.3;
+      presetn = 1'b1;
+      #3.0;
+      rst_n        = 1'b1;
+      memory_rst_n = 1'b1;
+      #4.0;
+      clk_running = 1'b1;
+    end
     wait_status(STATUS_CORE_RESET, 1'b0, 50, "start-up");
     wait_status(STATUS_COMMIT_PENDING, 1'b0, 50, "start-up copy");
   endtask
@@ -998,6 +1102,109 @@ module fbc_tb;
   endtask
 
 
+  // short core resets
+  task automatic wait_tready_rise(input int kind, input int limit, input string label);
+    logic earlier;
+    bit   found;
+    found  = 1'b0;
+    earlier = s_axis_tready;
+    for (int waited = 0; waited < limit && !found; waited++) begin
+      @(posedge clk);
+      #0.1;
+      case (kind)
+        0:       found = s_axis_tready && !earlier && s_axis_tvalid && s_axis_tuser;
+        1:       found = s_axis_tready && !earlier && m_axi_awvalid;
+        default: found = s_axis_tready && !earlier && m_axi_wvalid && m_axi_bready;
+      endcase
+      earlier = s_axis_tready;
+    end
+    if (!found) begin
+      fail($sformatf("bench: %s, no edge at which s_axis_tready rose in %0d cycles", label, limit));
+    end
+  endtask
+
+  // Each pulse of rst_n lasts 0.3 ns with no clk edge inside, right after an edge at which
+  // s_axis_tready rose. The last one is asserted and released while clk is stopped.
+  task automatic short_core_resets(output int dropped);
+    string label[4] = '{"a frame's first beat", "AW held", "W held", "clk stopped"};
+    int    started;
+    int    checked;
+    int    frame_tiles;
+
+    dropped = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      started     = tiles_started;
+      checked     = bursts_checked;
+      frame_tiles = (kind == 0) ? 4 : 16;
+      for (int i = 0; i < frame_tiles; i++) begin
+        push_tile(pick(NATURAL, 3 * kind + i), i == 0);
+      end
+
+      case (kind)
+        0: ;
+        1, 3: begin
+          wait_started(started + 2, 3000, "short core reset");
+          u_memory.hold_ready = 1'b1;
+        end
+        default: begin
+          wait_started(started + 2, 3000, "short core reset");
+          u_memory.w_stall_percent = 100;
+        end
+      endcase
+
+      if (kind < 3) begin
+        wait_tready_rise(kind, 3000, {"short core reset, ", label[kind]});
+        rst_n        = 1'b0;
+        memory_rst_n = 1'b0;
+        #0.3;
+        rst_n        = 1'b1;
+        memory_rst_n = 1'b1;
+      end else begin
+        for (int waited = 0; waited < 3000 && !m_axi_awvalid; waited++) begin
+          @(posedge clk);
+        end
+        @(posedge clk);
+        #0.1;
+        clk_running = 1'b0;
+        #2.0;
+        rst_n        = 1'b0;
+        memory_rst_n = 1'b0;
+        #1.0;
+        rst_n        = 1'b1;
+        memory_rst_n = 1'b1;
+        #1.0;
+        clk_running = 1'b1;
+      end
+      u_memory.hold_ready      = 1'b0;
+      u_memory.w_stall_percent = 0;
+
+      // a frame's first beat must stay with the source and start its frame after the reset
+      if (kind == 0) begin
+        wait_drained(1'b1, 5000, {"short core reset, ", label[kind]});
+        if (bursts_checked != checked + frame_tiles) begin
+          fail($sformatf("short core reset on %s: %0d bursts, expected %0d", label[kind],
+                         bursts_checked - checked, frame_tiles));
+        end
+        continue;
+      end
+
+      dropped += u_source.beats_waiting();
+      for (int waited = 0; waited < 4000 && u_source.beats_waiting() > 0; waited++) begin
+        @(posedge clk);
+      end
+      checked = bursts_checked;
+      started = tiles_started;
+      for (int i = 0; i < 4; i++) begin
+        push_tile(pick(CORNER, kind + i), i == 0);
+      end
+      wait_drained(1'b1, 5000, {"short core reset, ", label[kind]});
+      if (tiles_started != started + 4 || bursts_checked != checked + 4) begin
+        fail($sformatf("short core reset, %s: %0d tiles and %0d bursts in the next frame, expected 4 and 4",
+                       label[kind], tiles_started - started, bursts_checked - checked));
+      end
+    end
+  endtask
+
   // core reset alone
   task automatic run_core_reset();
     setup_t setup;
@@ -1007,6 +1214,7 @@ module fbc_tb;
     int     checked;
     int     started;
     int     dropped;
+    int     pulse_dropped;
     int     slow;
 
     setup = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h6, base: 32'h5000_0000, tiles: 16'd64};
@@ -1069,6 +1277,9 @@ module fbc_tb;
                        tiles_started - started, bursts_checked - checked, round));
       end
     end
+
+    short_core_resets(pulse_dropped);
+    dropped += pulse_dropped;
 
     started = tiles_started;
     checked = bursts_checked;
@@ -1250,6 +1461,120 @@ module fbc_tb;
     apb_write(IRQ_STATUS_ADDRESS, 32'hF);
   endtask
 
+  // sensor restarts
+  longint pclk_edges = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+  end
+
+  task automatic access_at(input logic write, input logic [11:0] address, input logic [31:0] data, input longint end_edge,
+                           output logic [31:0] read_data);
+    logic slave_error;
+    wait (pclk_edges >= end_edge - 2);
+    u_apb.access(write, address, data, read_data, slave_error);
+    if (pclk_edges != end_edge || slave_error) begin
+      fail($sformatf("bench: access to 0x%03h ended at edge %0d with pslverr %b, expected edge %0d",
+                     address, pclk_edges, slave_error, end_edge));
+    end
+  endtask
+
+  // The second START ends its access phase distance edges after the first. SENSOR_DATA is read at
+  // every second edge from then on, starting one edge later in phase 1, and apb_irq shows
+  // SENSOR_DONE at every edge.
+  task automatic sensor_restart(input logic [31:0] first_control, input int distance, input int phase);
+    logic [31:0] expected_data;
+    logic [31:0] data;
+    longint      first_start;
+    longint      second_start;
+    longint      clear_edge;
+    longint      end_edge;
+    longint      now;
+    longint      last_edge;
+    bit          clearing;
+    bit          early;
+    bit          known;
+    bit          wanted;
+    bit          watching;
+    bit          data_wrong;
+    bit          irq_wrong;
+    string       name;
+
+    name          = $sformatf("sensor restart, 0x%02h then 0x13 %0d edges later, pass %0d", first_control, distance, phase);
+    expected_data = 32'h8001_0000 | fbc_sensor_stimulus::voltage_code;
+    clearing      = distance >= SENSOR_DONE_CYCLES;
+
+    apb_write(SENSOR_CTRL_ADDRESS, first_control);
+    first_start  = pclk_edges;
+    second_start = first_start + distance;
+    clear_edge   = second_start + 2;
+    last_edge    = second_start + SENSOR_DONE_CYCLES + 5;
+
+    watching   = 1'b1;
+    data_wrong = 1'b0;
+    irq_wrong  = 1'b0;
+    fork
+      begin
+        access_at(1'b1, SENSOR_CTRL_ADDRESS, 32'h13, second_start, data);
+        end_edge = second_start + 2 + phase;
+        if (clearing) begin
+          access_at(1'b1, IRQ_STATUS_ADDRESS, 32'h1 << IRQ_SENSOR_DONE, clear_edge, data);
+          end_edge = clear_edge + 2 + phase;
+        end
+        while (end_edge <= last_edge) begin
+          access_at(1'b0, SENSOR_DATA_ADDRESS, 32'h0, end_edge, data);
+          early = end_edge - 1 < second_start + SENSOR_DONE_CYCLES;
+          if (!data_wrong && (early ? data[31] : data != expected_data)) begin
+            data_wrong = 1'b1;
+            fail($sformatf("%s: SENSOR_DATA 0x%08h at edge %0d after the first START, expected %s", name, data,
+                           end_edge - first_start, early ? "VALID 0" : $sformatf("0x%08h", expected_data)));
+          end
+          end_edge += 2;
+        end
+        watching = 1'b0;
+      end
+
+      // the first conversion's SENSOR_DONE is free when it ends at the second START
+      begin
+        while (watching) begin
+          @(negedge pclk);
+          now = pclk_edges;
+          if (now >= second_start + SENSOR_DONE_CYCLES) begin
+            wanted = 1'b1;
+            known  = 1'b1;
+          end else if (clearing && now >= first_start + SENSOR_DONE_CYCLES && now < clear_edge) begin
+            wanted = 1'b1;
+            known  = distance > SENSOR_DONE_CYCLES;
+          end else begin
+            wanted = 1'b0;
+            known  = 1'b1;
+          end
+          if (!irq_wrong && known && apb_irq != wanted) begin
+            irq_wrong = 1'b1;
+            fail($sformatf("%s: SENSOR_DONE %0s at edge %0d after the first START", name, apb_irq ? "set" : "clear",
+                           now - first_start));
+          end
+        end
+      end
+    join
+    apb_write(IRQ_STATUS_ADDRESS, 32'hF);
+  endtask
+
+  task automatic sensor_restarts();
+    fbc_sensor_stimulus::temperature_code = 32'h12C;
+    fbc_sensor_stimulus::voltage_code     = 32'h2BC;
+    apb_write(SENSOR_LIMIT_ADDRESS, 32'h3FF);
+    apb_write(IRQ_ENABLE_ADDRESS, 32'h1 << IRQ_SENSOR_DONE);
+    apb_write(IRQ_STATUS_ADDRESS, 32'hF);
+    for (int distance = 2; distance <= 13; distance++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        sensor_restart(32'h11, distance, phase);
+        sensor_restart(32'h13, distance, phase);
+      end
+    end
+    apb_write(IRQ_ENABLE_ADDRESS, 32'h0);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     int          done_cycles;
@@ -1370,6 +1695,7 @@ module fbc_tb;
     apb_write(IRQ_STATUS_ADDRESS, 32'hF);
 
     sensor_collision();
+    sensor_restarts();
     apb_write(IRQ_ENABLE_ADDRESS, 32'h0);
     apb_write(SENSOR_CTRL_ADDRESS, 32'h0);
     expect_register(IRQ_STATUS_ADDRESS, 32'h0, "IRQ_STATUS at the end");
@@ -1381,6 +1707,51 @@ module fbc_tb;
     if (data[STATUS_COMMIT_PENDING]) begin
       fail("registers: COMMIT_PENDING set by a staged write");
     end
+  endtask
+
+  // A commit that stops dealing and moves the frame meets a frame's first beat, which is offered
+  // 0 to 27 clk cycles after the commit's write begins. The new copy then lands before, inside
+  // and after the cycles from the dealer's decision on the beat to its taking the frame's settings.
+  task automatic stop_meets_frame_start();
+    setup_t running;
+    setup_t stopping;
+    int     started;
+    int     taken;
+
+    running  = '{enable: 1'b1, cache: 4'h9, prot: 3'h4, id: 4'h9, base: 32'h0011_B300, tiles: 16'd1};
+    stopping = '{enable: 1'b0, cache: 4'hB, prot: 3'h3, id: 4'h0, base: 32'h0011_C1F0, tiles: 16'd1};
+    apply_setup(running);
+    taken = 0;
+    for (int offset = 0; offset < 28; offset++) begin
+      started = tiles_started;
+      apb_write(FRAME_BASE_ADDRESS, stopping.base);
+      apb_write(CTRL_ADDRESS, ctrl_value(stopping));
+      fork
+        apb_write(COMMIT_ADDRESS, 32'h1);
+        begin
+          wait_cycles(offset);
+          push_tile(pick(CORNER, offset), 1'b1);
+        end
+      join
+      wait_status(STATUS_COMMIT_PENDING, 1'b0, 50, "stop meeting a frame start");
+      commit_open = 1'b0;
+      wait_cycles(40);
+      if (tiles_started != started) begin
+        taken++;
+      end
+
+      apb_write(FRAME_BASE_ADDRESS, running.base);
+      apb_write(CTRL_ADDRESS, ctrl_value(running));
+      commit();
+      for (int waited = 0; waited < 2000 && u_source.beats_waiting() > 0; waited++) begin
+        @(posedge clk);
+      end
+      if (tiles_started != started + 1) begin
+        fail($sformatf("stop meeting a frame start, offset %0d: %0d tiles dealt, expected 1", offset, tiles_started - started));
+      end
+    end
+    wait_drained(1'b1, 3000, "stop meeting a frame start");
+    $display("stop meeting a frame start: tile taken before the stop in %0d of 28 trials", taken);
   endtask
 
   // stop committed as a tile arrives
@@ -1419,9 +1790,9 @@ module fbc_tb;
           for (int reads = 0; reads < 200; reads++) begin
             apb_read(STATUS_ADDRESS, status);
             if (status[STATUS_IDLE]) begin
-              if (expected_queue.size() > 0 || last_flags.size() > 0 || outstanding > 0 || beat_in_tile != 0) begin
+              if (expected_queue.size() > 0 || awaiting_response.size() > 0 || outstanding > 0 || beat_in_tile != 0) begin
                 fail($sformatf("stop and idle, offset %0d: STATUS.IDLE read 1 with %0d bursts and %0d responses due",
-                               offsets[trial], expected_queue.size(), last_flags.size()));
+                               offsets[trial], expected_queue.size(), awaiting_response.size()));
               end
               break;
             end
@@ -1454,6 +1825,11 @@ module fbc_tb;
     $display("stop and idle: tile taken before the stop in %0d of %0d trials", accepted_count, $size(offsets));
     if (bursts_checked != 1 + $size(offsets)) begin
       fail($sformatf("stop and idle: %0d bursts checked, expected %0d", bursts_checked, 1 + $size(offsets)));
+    end
+
+    stop_meets_frame_start();
+    if (bursts_checked != 1 + $size(offsets) + 28) begin
+      fail($sformatf("stop meeting a frame start: %0d bursts checked, expected 28", bursts_checked - 1 - $size(offsets)));
     end
     expect_register(STATUS_ADDRESS, 32'h1 << STATUS_IDLE, "STATUS at the end");
   endtask
@@ -1616,6 +1992,150 @@ module fbc_tb;
              tiles_discarded, frames_finished, errors_seen);
   endtask
 
+  // responses out of order and AWREADY after W
+  task automatic watch_frame_interrupt(ref bit running);
+    bit reported;
+    reported = 1'b0;
+    while (running) begin
+      @(negedge pclk);
+      if (apb_irq && frames_finished == 0 && !reported) begin
+        reported = 1'b1;
+        fail("apb_irq raised for a frame before its last response");
+      end
+    end
+  endtask
+
+  // FRAMES_DONE reaches pclk at most 40 clk cycles after the frame's last response
+  task automatic check_frames_done(input string label, output bit wrong);
+    logic [31:0] data;
+    int          oldest;
+    wrong = 1'b0;
+    apb_read(FRAMES_DONE_ADDRESS, data);
+    oldest = events_before(frame_cycles, cycle - 40);
+    if (data > 32'(frames_finished)) begin
+      wrong = 1'b1;
+      fail($sformatf("%s: frame counted before its last response, FRAMES_DONE %0d with %0d frames complete",
+                     label, data, frames_finished));
+    end else if (data < 32'(oldest)) begin
+      wrong = 1'b1;
+      fail($sformatf("%s: FRAMES_DONE %0d, expected at least %0d", label, data, oldest));
+    end
+    apb_read(IRQ_STATUS_ADDRESS, data);
+    if (data[IRQ_FRAME] && frames_finished == 0) begin
+      wrong = 1'b1;
+      fail($sformatf("%s: IRQ_STATUS.FRAME set before the frame's last response", label));
+    end
+  endtask
+
+  task automatic run_axi_order();
+    setup_t frame_a;
+    setup_t frame_b;
+    setup_t setup;
+    int     seen;
+    int     checked;
+    int     waited;
+    int     lengths[4] = '{2, 1, 1, 3};
+    bit     running;
+    bit     wrong;
+
+    u_memory.response_delay_min = 1;
+    u_memory.response_delay_max = 4;
+    u_memory.reorder_responses  = 1'b1;
+    apb_write(IRQ_ENABLE_ADDRESS, 32'h1 << IRQ_FRAME);
+
+    // frame A under ID 0, then frame B under ID 1, and B's first response ahead of A's
+    frame_a = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h0, base: 32'h0900_0000, tiles: 16'd1};
+    frame_b = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h1, base: 32'h0900_0100, tiles: 16'd2};
+    apply_setup(frame_a);
+    push_tile(pick(NATURAL, 0), 1'b1);
+    wait_started(1, 2000, "axi order");
+    apply_setup(frame_b);
+    push_tile(pick(NATURAL, 1), 1'b1);
+    push_tile(pick(NATURAL, 2), 1'b0);
+
+    running = 1'b1;
+    fork
+      watch_frame_interrupt(running);
+      begin
+        seen   = 0;
+        waited = 0;
+        while (responses_seen < 3 && waited < 6000) begin
+          if (u_memory.reordered > seen) begin
+            seen = u_memory.reordered;
+            repeat (8) @(posedge pclk);
+            check_frames_done($sformatf("response %0d of another ID ahead of an older one", seen), wrong);
+          end
+          @(posedge clk);
+          waited++;
+        end
+        wait_drained(1'b1, 4000, "axi order, frames A and B");
+        running = 1'b0;
+      end
+    join
+    $display("axi order: %0d responses returned ahead of an older one of another ID", u_memory.reordered);
+    expect_register(TILES_DONE_ADDRESS, 32'd3, "TILES_DONE after frames A and B");
+    expect_register(FRAMES_DONE_ADDRESS, 32'd2, "FRAMES_DONE after frames A and B");
+    expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_FRAME, "IRQ_STATUS after frames A and B");
+    apb_write(IRQ_STATUS_ADDRESS, 32'hF);
+
+    // four frames under IDs 2 and 3, FRAMES_DONE read throughout
+    running = 1'b1;
+    fork
+      begin
+        wrong = 1'b0;
+        while (running) begin
+          if (!wrong) begin
+            check_frames_done("four frames under two IDs", wrong);
+          end
+          repeat (3) @(posedge pclk);
+        end
+      end
+      begin
+        checked = bursts_checked;
+        foreach (lengths[frame_number]) begin
+          setup = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'(2 + frame_number % 2),
+                    base: 32'h0910_0000 + 32'h100 * frame_number, tiles: 16'(lengths[frame_number])};
+          apply_setup(setup);
+          for (int i = 0; i < lengths[frame_number]; i++) begin
+            push_tile(pick(CORNER, 4 * frame_number + i), i == 0);
+          end
+
+          // the next commit waits for this frame's first beat
+          for (int waited = 0; waited < 4000 && u_source.beats_waiting() >= 32 * lengths[frame_number]; waited++) begin
+            @(posedge clk);
+          end
+        end
+        wait_drained(1'b1, 8000, "axi order, four frames");
+        running = 1'b0;
+      end
+    join
+    if (bursts_checked != checked + 7 || frames_finished != 6) begin
+      fail($sformatf("axi order: %0d bursts and %0d frames, expected %0d and 6", bursts_checked - checked, frames_finished, 7));
+    end
+    expect_register(FRAMES_DONE_ADDRESS, 32'd6, "FRAMES_DONE after six frames");
+    $display("axi order: %0d responses returned ahead of an older one of another ID", u_memory.reordered);
+    u_memory.reorder_responses = 1'b0;
+
+    // AWREADY only once the burst's first W beat is offered
+    u_memory.address_after_data = 1'b1;
+    setup = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h4, base: 32'h0A00_0000, tiles: 16'd8};
+    apply_setup(setup);
+    checked = bursts_checked;
+    for (int i = 0; i < 8; i++) begin
+      push_tile(pick(WORKLOAD, i), i == 0);
+    end
+    waited = 0;
+    while ((bursts_checked < checked + 8 || outstanding > 0) && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bursts_checked != checked + 8 || outstanding != 0) begin
+      fail($sformatf("W held for AWREADY: %0d of 8 bursts written and %0d outstanding after %0d cycles, m_axi_awvalid %b m_axi_wvalid %b",
+                     bursts_checked - checked, outstanding, waited, m_axi_awvalid, m_axi_wvalid));
+    end
+    u_memory.address_after_data = 1'b0;
+  endtask
+
   // Each test runs in its own process. Verilator inlines every task into its caller, and a single
   // process holding all tests takes minutes to compile.
   string test = "workload";
@@ -1711,6 +2231,14 @@ module fbc_tb;
   end
 
   initial begin
+    @(test_start);
+    if (test == "axi_order") begin
+      run_axi_order();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
     real limit_us;
 
     void'($value$plusargs("test=%s", test));
@@ -1728,7 +2256,7 @@ module fbc_tb;
     start_up();
     $display("test %s", test);
     if (!(test inside {"workload", "content", "backpressure", "errors", "frames", "core_reset", "apb_reset",
-                       "registers", "stop_idle", "counters", "random"})) begin
+                       "registers", "stop_idle", "counters", "random", "axi_order"})) begin
       fail($sformatf("unknown test %s", test));
       test_done = 1'b1;
     end
