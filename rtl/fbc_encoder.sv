@@ -114,7 +114,6 @@ module fbc_encoder (
   logic [3:0]        pull;
   logic              issue;
   logic              pull_room;
-  logic              aw_done;
   logic              awvalid;
   logic              wvalid;
   logic              bready;
@@ -559,7 +558,6 @@ module fbc_encoder (
     .awaddr             (m_axi_awaddr),
     .awcache            (m_axi_awcache),
     .awprot             (m_axi_awprot),
-    .aw_done            (aw_done),
     .bvalid             (m_axi_bvalid),
     .bready             (bready),
     .bus_error_response (m_axi_bresp[1]),
@@ -577,7 +575,6 @@ module fbc_encoder (
     .beat_data  (return_data),
     .issue      (issue),
     .pull_room  (pull_room),
-    .aw_done    (aw_done),
     .wvalid     (wvalid),
     .wready     (m_axi_wready),
     .wdata      (m_axi_wdata),

@@ -7,7 +7,6 @@ module fbc_skid_buffer (
   input  logic [127:0] beat_data,
   input  logic         issue,
   output logic         pull_room,
-  input  logic         aw_done,
 
   output logic         wvalid,
   input  logic         wready,
@@ -26,9 +25,7 @@ module fbc_skid_buffer (
   logic [3:0]       fill_q;
   logic [3:0]       credits_q;
   logic             returned_q;
-  logic [3:0]       aw_ahead_q;
   logic [3:0]       beat_index_q;
-  logic             burst_start;
   logic             take;
   logic             take_last;
   logic             spare_valid_q;
@@ -64,7 +61,7 @@ module fbc_skid_buffer (
   // credits
   // a pull takes one of the eight credits and a beat leaving on W returns it
   // a cycle later, so every beat in flight has a fifo entry however long
-  // wready stays low or a burst waits for its AW
+  // wready stays low
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_q  <= 4'(DEPTH);
@@ -124,26 +121,18 @@ module fbc_skid_buffer (
   end
 
   // burst framing
-  // the first beat of a burst waits for its AW handshake, and the head is
-  // taken only while the spare register is empty, so nothing here depends
-  // on wready
-  assign burst_start = beat_index_q == 4'd0;
-  assign take        = !spare_valid_q & (fill_q != 4'd0) & (!burst_start | (aw_ahead_q != 4'd0));
-  assign take_last   = beat_index_q == 4'd15;
+  // beats need no AW gate, because the master raises awvalid before it pulls
+  // a burst's first beat and grants the next burst only after that handshake,
+  // so W keeps AW order. The head is taken only while the spare register is
+  // empty, so nothing here depends on wready
+  assign take      = !spare_valid_q & (fill_q != 4'd0);
+  assign take_last = beat_index_q == 4'd15;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_ahead_q   <= '0;
       beat_index_q <= '0;
-    end else begin
-      case ({aw_done, take & burst_start})
-        2'b10: aw_ahead_q <= aw_ahead_q + 4'd1;
-        2'b01: aw_ahead_q <= aw_ahead_q - 4'd1;
-        default: ;
-      endcase
-      if (take) begin
-        beat_index_q <= beat_index_q + 4'd1;
-      end
+    end else if (take) begin
+      beat_index_q <= beat_index_q + 4'd1;
     end
   end
 

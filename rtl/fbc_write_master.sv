@@ -18,7 +18,6 @@ module fbc_write_master (
   output logic [39:0]      awaddr,
   output logic [3:0]       awcache,
   output logic [2:0]       awprot,
-  output logic             aw_done,
   input  logic             bvalid,
   output logic             bready,
   input  logic             bus_error_response,
@@ -40,6 +39,7 @@ module fbc_write_master (
   logic [43:0] granted_entry;
   logic        grant_condition;
   logic        grant;
+  logic        aw_done;
   logic        b_fire;
 
   // grant in the dealer's rotation
