@@ -37,6 +37,7 @@ module fbc_write_master (
   logic [2:0]  last_write_q;
   logic [2:0]  last_read_q;
   logic [43:0] granted_entry;
+  logic        id_free;
   logic        grant_condition;
   logic        grant;
   logic        aw_done;
@@ -53,10 +54,15 @@ module fbc_write_master (
     end
   end
 
+  // responses keep issue order only within one ID, so an AW whose ID differs
+  // from that of the outstanding bursts waits until they have all completed,
+  // which keeps the last-tile flags below in step with the responses
+  assign id_free = (outstanding_q == 4'd0) | (granted_entry[42:39] == awid);
+
   // the grant is registered to keep its wide fanout off the select logic,
   // which is safe because every term of the condition stays true until a
   // grant, and the grant itself clears the register for the next lane
-  assign grant_condition = queue_valid[grant_lane_q] & burst_ready_q[grant_lane_q] & !awvalid & (pulls_left_q == 5'd0) & (outstanding_q != 4'd8);
+  assign grant_condition = queue_valid[grant_lane_q] & burst_ready_q[grant_lane_q] & !awvalid & (pulls_left_q == 5'd0) & (outstanding_q != 4'd8) & id_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
