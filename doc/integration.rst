@@ -231,14 +231,19 @@ response                           ``bresp[1]`` set counts a bus error, and the 
 =================================  ============================================================
 
 The write master grants the lanes in the dealer's rotation, so bursts leave
-in the order in which their tiles were accepted. W beats follow AW order,
-and the beats of a burst never start before its AW handshake. A skid buffer
-at the port absorbs ``m_axi_wready`` falling in mid-burst. The ninth AW
-waits until a B response has been taken. ``m_axi_bready`` is high whenever
-a burst is outstanding and ``rst_n`` is released. ``m_axi_bid`` and
-``bresp[0]`` are not read. Every burst is counted in TILES_DONE whatever
-its response, and one with ``bresp[1]`` set also in BUS_ERRORS, which
-raises IRQ_STATUS.BUS_ERROR.
+in the order in which their tiles were accepted. A burst's AW is offered
+before its first W beat, and its W beats do not wait for the AW handshake,
+so the controller may take some or all of them before it raises
+``m_axi_awready``. W beats follow AW order, and the next AW is offered only
+after the handshake of the one before. A skid buffer at the port absorbs
+``m_axi_wready`` falling in mid-burst. The ninth AW waits until a B
+response has been taken. An AW whose ID differs from that of the
+outstanding bursts waits until they have all completed, so the responses
+come back in issue order and ``m_axi_bid`` is not read. ``m_axi_bready``
+is high whenever a burst is outstanding and ``rst_n`` is released.
+``bresp[0]`` is not read. Every burst is counted in TILES_DONE whatever its
+response, and one with ``bresp[1]`` set also in BUS_ERRORS, which raises
+IRQ_STATUS.BUS_ERROR.
 
 On the pixel input ``s_axis_tready`` is never high in two cycles in a row,
 so the block takes at most one beat every two cycles, which is one tile of

@@ -64,16 +64,20 @@ port                   dir   width  description
 ``m_axi_wlast``        out   1      beat 15
 ``m_axi_bvalid``       in    1
 ``m_axi_bready``       out   1      high whenever a burst is outstanding and ``rst_n`` is released
-``m_axi_bid``          in    4      not read
+``m_axi_bid``          in    4      not read, as the outstanding bursts share one ID
 ``m_axi_bresp``        in    2      bit 1 set counts a bus error
 =====================  ====  =====  =================================================
 
 Bursts leave in the order in which their tiles were accepted, since the
-write master grants the lanes in the dealer's rotation. W beats follow AW
-order and a burst's W beats never start before its AW handshake. At most
-eight bursts are outstanding (AW sent, B not yet received); the ninth AW
-waits. Every burst is 256 bytes aligned to 256 bytes, so no burst crosses a
-4 KB page.
+write master grants the lanes in the dealer's rotation. ``m_axi_awvalid``
+rises for a burst before its first W beat is offered. The W beats follow
+AW order and do not wait for the AW handshake, so some or all of a
+burst's beats can be taken while its ``m_axi_awvalid`` waits for
+``m_axi_awready``. The next burst's AW is offered only after that
+handshake. At most eight bursts are outstanding (AW sent, B not yet
+received), and the ninth AW waits. An AW whose ID differs from that of the
+outstanding bursts waits until they have all completed. Every burst is 256
+bytes aligned to 256 bytes, so no burst crosses a 4 KB page.
 
 Configuration, APB slave on ``pclk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +175,8 @@ frame start while a transfer is in flight             the frame takes the copy t
                                                       old or new, never a mixture
 SENSOR_CTRL.START while a conversion runs             the conversion restarts
 several lanes with finished bursts                    bursts leave in tile order
-B responses                                           taken in order; AXI4 with one ID keeps them in order
+B responses                                           each answers the oldest outstanding burst, since these share
+                                                      one ID and AXI4 keeps their responses in issue order
 ====================================================  ==============================================================
 
 Interrupts

@@ -481,9 +481,14 @@ with the same base. The beats come from the granted lane through a pipelined
 return path up the spine and round the corner into a skid buffer at the port,
 which absorbs ``m_axi_wready`` falling mid-burst. The master pulls beats from
 the lane only while the skid buffer has room for every beat in flight. AW is
-issued when a lane is granted, and W follows AW order. Up to eight bursts may
-be outstanding. A B response with ``bresp[1]`` set counts a bus error, and the
-burst is not repeated.
+issued when a lane is granted, before the lane's first beat is pulled, and
+the next lane is granted only after the AW handshake, so W follows AW order
+without waiting for that handshake. Up to eight bursts may be outstanding,
+all with one ID. A lane whose burst carries another ID is granted only when
+every outstanding burst has completed, because AXI4 keeps responses in
+order only within one ID and the master pairs each response with the
+oldest burst's last-tile flag. A B response with ``bresp[1]`` set counts a
+bus error, and the burst is not repeated.
 
 Configuration and status crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
