@@ -192,4 +192,6 @@ and clearing ENABLE aborts a running conversion. The sensor converts in 8
 ``pclk`` cycles, and its inputs and outputs are registered in the spine, so
 SENSOR_DATA takes the value with VALID set on the tenth ``pclk`` edge after
 the access phase of the START write. VALID falls when the next conversion
-starts.
+starts. A START whose access phase ends on or before that tenth edge
+restarts the conversion, and the conversion that it replaces sets neither
+VALID nor SENSOR_DONE.

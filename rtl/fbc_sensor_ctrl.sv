@@ -25,11 +25,13 @@ module fbc_sensor_ctrl (
 
   logic       start;
   logic       start_q;
+  logic       start_delayed_q;
   logic       done_q;
   logic [9:0] value_q;
   logic       waiting_low_q;
   logic       converting_q;
   logic       conversion_channel_q;
+  logic       done_current;
   logic       conversion_end;
 
   assign start = control_write & control_start & control_enable;
@@ -56,17 +58,23 @@ module fbc_sensor_ctrl (
   // sensor outputs
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
-      done_q  <= 1'b0;
-      value_q <= '0;
+      start_delayed_q <= 1'b0;
+      done_q          <= 1'b0;
+      value_q         <= '0;
     end else begin
-      done_q  <= sensor_done;
-      value_q <= sensor_value;
+      start_delayed_q <= start_q;
+      done_q          <= sensor_done;
+      value_q         <= sensor_value;
     end
   end
 
   // conversion
   // done stays high from the previous conversion until the sensor has seen
-  // the new start, so the end is taken only after done has been low once
+  // the new start, so the end is taken only after done has been low once.
+  // done_q shows the sensor as it was before the start for two cycles after
+  // it, when the previous conversion may just have ended, so it is read only
+  // after that.
+  assign done_current   = !start_q & !start_delayed_q;
   assign conversion_end = !start & enable & converting_q & done_q;
 
   always_ff @(posedge pclk) begin
@@ -85,7 +93,7 @@ module fbc_sensor_ctrl (
     end else if (!enable) begin
       waiting_low_q <= 1'b0;
       converting_q  <= 1'b0;
-    end else if (waiting_low_q & !done_q) begin
+    end else if (waiting_low_q & done_current & !done_q) begin
       waiting_low_q <= 1'b0;
       converting_q  <= 1'b1;
     end else if (conversion_end) begin
