@@ -167,8 +167,9 @@ two events of one kind in one ``pclk`` cycle          the count rises by two; th
 COMMIT written while a transfer is in flight          a second transfer follows with the registers as they stand
                                                       when the first is acknowledged
 COMMIT written in the cycle after a staged write      the transfer carries the new value
-frame start while a transfer is in flight             the frame takes the copy that stands at its first beat,
-                                                      old or new, never a mixture
+frame start while a transfer is in flight             the frame takes the whole copy, old or new, that stands
+                                                      in the cycle before ``s_axis_tready`` rises for its first
+                                                      beat, and the beat is taken only if that copy has ENABLE set
 SENSOR_CTRL.START while a conversion runs             the conversion restarts
 several lanes with finished bursts                    bursts leave in tile order
 B responses                                           taken in order; AXI4 with one ID keeps them in order

@@ -451,10 +451,11 @@ The dealer counts beats itself. ``tuser[0]`` is read only on a tile's first
 beat and ``tlast`` is not needed, so a source that breaks the framing gets
 wrong image content but never moves the dealer off its own count. A beat
 whose ``tuser[0]`` is set starts a frame: the tile index returns to 0 and the
-frame takes the configuration copy that stands at that beat. A tile with
-index *n* is written to FRAME_BASE x 256 + 256 x n. A tile whose index is at
-or above FRAME_TILES is accepted and discarded, so no burst ever leaves the
-frame buffer, and the rotation does not advance for it.
+frame takes the configuration copy under which ``s_axis_tready`` rose for
+that beat. A tile with index *n* is written to FRAME_BASE x 256 + 256 x n. A
+tile whose index is at or above FRAME_TILES is accepted and discarded, so no
+burst ever leaves the frame buffer, and the rotation does not advance for
+it.
 
 The dealer forms each tile's address when it accepts the tile's first beat
 and records it, with a flag that marks the frame's last tile, in a queue per
@@ -465,6 +466,12 @@ and after the APB reset reaches the ``clk`` domain. A stopped dealer holds
 ``s_axis_tready`` low and discards nothing. A tile beyond FRAME_TILES still
 waits for the next lane's ``tile_ready``, because the discard is decided from
 its first beat.
+
+The dealer decides from ENABLE in the copy whether to raise
+``s_axis_tready`` for a tile's first beat, and registers the copy's
+FRAME_BASE, FRAME_TILES, AXI_ID, AWCACHE and AWPROT in the same cycle. A
+frame that starts on that beat takes these registered settings, because a
+commit can replace the copy before the beat reaches the input register.
 
 ``tile_ready`` and ``burst_ready`` reach the dealer and the write master two
 registers late. This is safe without masking, because the dealer returns to a
@@ -493,8 +500,8 @@ together, only on a write of 1 to COMMIT.GO, by a request and acknowledge
 handshake. The APB side holds the transferred set in its own register during
 the transfer, so software may write the staged registers at any time. The
 ``clk`` side takes the set in one cycle and acknowledges. A frame takes the
-copy that stands at its first beat, so a commit never splits a frame's
-settings.
+copy under which the dealer admitted its first beat, so a commit never
+splits a frame's settings.
 
 Tile, frame and error counts are kept on ``clk`` and cross to ``pclk`` in
 Gray code, so back-to-back events are never lost. The idle level and the

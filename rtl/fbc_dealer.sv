@@ -45,6 +45,12 @@ module fbc_dealer (
   logic [15:0]  tile_index_q;
   logic         next_inside_q;
 
+  logic [31:0]  offer_base_q;
+  logic [15:0]  offer_tiles_q;
+  logic [3:0]   offer_axi_id_q;
+  logic [3:0]   offer_awcache_q;
+  logic [2:0]   offer_awprot_q;
+
   logic [31:0]  frame_base_q;
   logic [15:0]  frame_tiles_q;
   logic [3:0]   frame_axi_id_q;
@@ -59,6 +65,7 @@ module fbc_dealer (
   logic         last_tile;
   logic [31:0]  tile_address;
   logic         in_clk;
+  logic         offer_clk;
   logic         frame_clk;
   logic         beat_clk;
   logic         entry_clk;
@@ -86,6 +93,25 @@ module fbc_dealer (
     end else begin
       tready_q <= (beat_count_q != 5'd0) | (deal_enable & lane_ready_q[rotation_q]);
     end
+  end
+
+  // settings under which tready rises
+  // taken with each decision on tready between tiles and held while tready is
+  // high, so a frame gets the settings of the copy whose ENABLE admitted its
+  // first beat even when a commit lands before that beat is registered
+  fbc_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (!tready_q & (beat_count_q == 5'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_base_q    <= copy_base;
+    offer_tiles_q   <= copy_tiles;
+    offer_axi_id_q  <= copy_axi_id;
+    offer_awcache_q <= copy_awcache;
+    offer_awprot_q  <= copy_awprot;
   end
 
   // beat count and frame wait
@@ -131,7 +157,7 @@ module fbc_dealer (
   // the index saturates, so tiles beyond 65535 in a frame stay discarded
   assign frame_start = in_first_q & in_user_q;
   assign next_index  = frame_start ? 16'd0 : tile_index_q + {15'd0, tile_index_q != 16'hFFFF};
-  assign next_keep   = frame_start ? copy_tiles != 16'd0 : next_inside_q;
+  assign next_keep   = frame_start ? offer_tiles_q != 16'd0 : next_inside_q;
   assign keep        = in_first_q ? next_keep : tile_keep_q;
   assign lane        = in_first_q ? rotation_q : tile_lane_q;
 
@@ -167,11 +193,11 @@ module fbc_dealer (
   );
 
   always_ff @(posedge frame_clk) begin
-    frame_base_q    <= copy_base;
-    frame_tiles_q   <= copy_tiles;
-    frame_axi_id_q  <= copy_axi_id;
-    frame_awcache_q <= copy_awcache;
-    frame_awprot_q  <= copy_awprot;
+    frame_base_q    <= offer_base_q;
+    frame_tiles_q   <= offer_tiles_q;
+    frame_axi_id_q  <= offer_axi_id_q;
+    frame_awcache_q <= offer_awcache_q;
+    frame_awprot_q  <= offer_awprot_q;
   end
 
   // dealt beat
