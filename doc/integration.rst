@@ -169,15 +169,18 @@ Resets
 Each is asserted asynchronously and released inside the block through a
 two-flop synchronizer in its own domain, so the SoC needs no timing on
 either edge. ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
-``m_axi_bready`` are gated with ``rst_n`` and fall as soon as it is
-asserted, without waiting for a clock edge.
+``m_axi_bready`` are gated with the output of the ``rst_n`` synchronizer,
+whose asynchronous clear makes them fall as soon as ``rst_n`` is asserted,
+without waiting for a clock edge. They stay low until the synchronizer
+releases the ``clk`` domain, two ``clk`` edges after ``rst_n`` is released.
 
 The hand-off timing model has no arcs from either reset. The block's
 constraints bound each reset with a maximum delay of one period of its own
 clock, because it is asserted asynchronously, and ``write_timing_model``
 builds no input to output arc for a path under such a bound. The delays
-from ``rst_n`` to the outputs that it gates are therefore measured on the
-routed block at each corner and given below. ``presetn`` reaches the
+from ``rst_n`` through the synchronizer's clear to the outputs that it
+gates are therefore measured on the routed block at each corner and given
+below. ``presetn`` reaches the
 outputs only through registers on ``pclk``, so they follow it at a clock
 edge, with the model's clock to output arcs.
 
@@ -235,8 +238,8 @@ in the order in which their tiles were accepted. W beats follow AW order,
 and the beats of a burst never start before its AW handshake. A skid buffer
 at the port absorbs ``m_axi_wready`` falling in mid-burst. The ninth AW
 waits until a B response has been taken. ``m_axi_bready`` is high whenever
-a burst is outstanding and ``rst_n`` is released. ``m_axi_bid`` and
-``bresp[0]`` are not read. Every burst is counted in TILES_DONE whatever
+a burst is outstanding and the ``clk`` domain is out of reset. ``m_axi_bid``
+and ``bresp[0]`` are not read. Every burst is counted in TILES_DONE whatever
 its response, and one with ``bresp[1]`` set also in BUS_ERRORS, which
 raises IRQ_STATUS.BUS_ERROR.
 

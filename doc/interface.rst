@@ -63,7 +63,7 @@ port                   dir   width  description
 ``m_axi_wstrb``        out   16     all ones
 ``m_axi_wlast``        out   1      beat 15
 ``m_axi_bvalid``       in    1
-``m_axi_bready``       out   1      high whenever a burst is outstanding and ``rst_n`` is released
+``m_axi_bready``       out   1      high whenever a burst is outstanding and the ``clk`` domain is out of reset
 ``m_axi_bid``          in    4      not read
 ``m_axi_bresp``        in    2      bit 1 set counts a bus error
 =====================  ====  =====  =================================================

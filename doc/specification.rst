@@ -523,8 +523,10 @@ scan flop has an asynchronous one. Each lane gets a registered synchronous
 reset from its own lane port, one flop for each lane, kept apart in
 synthesis although the four are equal.
 
-While ``rst_n`` is asserted, ``s_axis_tready``, ``m_axi_awvalid``,
-``m_axi_wvalid`` and ``m_axi_bready`` are 0. After it is released, the
+``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``
+are gated with the output of the ``rst_n`` synchronizer, so they are 0 from
+the assertion of ``rst_n``, with no clock edge, until the ``clk`` domain
+leaves reset two ``clk`` edges after its release. Once out of reset, the
 ``clk`` side requests a full copy of the committed configuration and holds
 ``s_axis_tready`` low until it has arrived. It then accepts and discards
 beats until one with ``tuser[0]`` set, which starts the first tile, because

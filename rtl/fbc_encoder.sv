@@ -589,13 +589,14 @@ module fbc_encoder (
   assign m_axi_awburst = 2'd1;
   assign m_axi_wstrb   = 16'hFFFF;
 
-  // these fall as soon as rst_n is asserted rather than at the next clock
-  // edge, and cannot glitch on release because the flops behind them are
-  // still in reset then, so the path from rst_n needs no timing
-  assign s_axis_tready = dealer_tready & rst_n;
-  assign m_axi_awvalid = awvalid & rst_n;
-  assign m_axi_wvalid  = wvalid & rst_n;
-  assign m_axi_bready  = bready & rst_n;
+  // the synchronized reset clears these as soon as rst_n is asserted, with
+  // no clock edge, and releases them two edges after rst_n, when the flops
+  // behind them have been reset, so they never open while the domain is in
+  // reset and cannot glitch on release
+  assign s_axis_tready = dealer_tready & core_rst_n;
+  assign m_axi_awvalid = awvalid & core_rst_n;
+  assign m_axi_wvalid  = wvalid & core_rst_n;
+  assign m_axi_bready  = bready & core_rst_n;
 
   // sensor
   fbc_sensor_ctrl u_sensor_ctrl (
