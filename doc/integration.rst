@@ -169,17 +169,21 @@ Resets
 Each is asserted asynchronously and released inside the block through a
 two-flop synchronizer in its own domain, so the SoC needs no timing on
 either edge. ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
-``m_axi_bready`` are gated with ``rst_n`` and fall as soon as it is
-asserted, without waiting for a clock edge.
+``m_axi_bready`` are gated with the output of the ``rst_n`` synchronizer,
+whose asynchronous clear makes them fall as soon as ``rst_n`` is asserted,
+without waiting for a clock edge. They stay low until the synchronizer
+releases the ``clk`` domain, two ``clk`` edges after ``rst_n`` is released.
+In the same way ``apb_pready`` is the output of the ``presetn``
+synchronizer, and ``apb_prdata``, ``apb_pslverr`` and ``apb_irq`` are gated
+with it, so all four fall as soon as ``presetn`` is asserted.
 
 The hand-off timing model has no arcs from either reset. The block's
 constraints bound each reset with a maximum delay of one period of its own
 clock, because it is asserted asynchronously, and ``write_timing_model``
 builds no input to output arc for a path under such a bound. The delays
-from ``rst_n`` to the outputs that it gates are therefore measured on the
-routed block at each corner and given below. ``presetn`` reaches the
-outputs only through registers on ``pclk``, so they follow it at a clock
-edge, with the model's clock to output arcs.
+from each reset through its synchronizer's clear to the outputs that it
+gates are therefore measured on the routed block at each corner and given
+below.
 
 .. include:: generated/reset_outputs.rst
 
@@ -240,10 +244,10 @@ after the handshake of the one before. A skid buffer at the port absorbs
 response has been taken. An AW whose ID differs from that of the
 outstanding bursts waits until they have all completed, so the responses
 come back in issue order and ``m_axi_bid`` is not read. ``m_axi_bready``
-is high whenever a burst is outstanding and ``rst_n`` is released.
-``bresp[0]`` is not read. Every burst is counted in TILES_DONE whatever its
-response, and one with ``bresp[1]`` set also in BUS_ERRORS, which raises
-IRQ_STATUS.BUS_ERROR.
+is high whenever a burst is outstanding and the ``clk`` domain is out of
+reset. ``bresp[0]`` is not read. Every burst is counted in TILES_DONE
+whatever its response, and one with ``bresp[1]`` set also in BUS_ERRORS,
+which raises IRQ_STATUS.BUS_ERROR.
 
 On the pixel input ``s_axis_tready`` is never high in two cycles in a row,
 so the block takes at most one beat every two cycles, which is one tile of

@@ -63,7 +63,7 @@ port                   dir   width  description
 ``m_axi_wstrb``        out   16     all ones
 ``m_axi_wlast``        out   1      beat 15
 ``m_axi_bvalid``       in    1
-``m_axi_bready``       out   1      high whenever a burst is outstanding and ``rst_n`` is released
+``m_axi_bready``       out   1      high whenever a burst is outstanding and the ``clk`` domain is out of reset
 ``m_axi_bid``          in    4      not read, as the outstanding bursts share one ID
 ``m_axi_bresp``        in    2      bit 1 set counts a bus error
 =====================  ====  =====  =================================================
@@ -171,8 +171,9 @@ two events of one kind in one ``pclk`` cycle          the count rises by two; th
 COMMIT written while a transfer is in flight          a second transfer follows with the registers as they stand
                                                       when the first is acknowledged
 COMMIT written in the cycle after a staged write      the transfer carries the new value
-frame start while a transfer is in flight             the frame takes the copy that stands at its first beat,
-                                                      old or new, never a mixture
+frame start while a transfer is in flight             the frame takes the whole copy, old or new, that stands
+                                                      in the cycle before ``s_axis_tready`` rises for its first
+                                                      beat, and the beat is taken only if that copy has ENABLE set
 SENSOR_CTRL.START while a conversion runs             the conversion restarts
 several lanes with finished bursts                    bursts leave in tile order
 B responses                                           each answers the oldest outstanding burst, since these share
@@ -197,4 +198,6 @@ and clearing ENABLE aborts a running conversion. The sensor converts in 8
 ``pclk`` cycles, and its inputs and outputs are registered in the spine, so
 SENSOR_DATA takes the value with VALID set on the tenth ``pclk`` edge after
 the access phase of the START write. VALID falls when the next conversion
-starts.
+starts. A START whose access phase ends on or before that tenth edge
+restarts the conversion, and the conversion that it replaces sets neither
+VALID nor SENSOR_DONE.
