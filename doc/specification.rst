@@ -38,8 +38,9 @@ Each lane holds five SRAMs, so the flat design holds 20 SRAMs and the sensor,
 
 The lane parameter ``STREAMS`` sets the number of plane streams a tile is
 priced in. The legal values are 12 to 16. It changes area, never the tile
-rate. Its value is set in the RTL default of ``fbc_lane`` and is never
-overridden at instantiation, so every lane is the same hardened block.
+rate. Its value is set in the RTL default of ``fbc_lane``, 12 in the
+delivered block, and is never overridden at instantiation, so every lane is
+the same hardened block.
 
 Compression function
 --------------------
@@ -286,6 +287,42 @@ allocate                slope bank              kept-plane counts           252 
 pack and send           coefficient bank        burst buffer, output port   88 cycles, then 16 beats
 ======================  ======================  ==========================  =======================
 
+Lane ports
+~~~~~~~~~~
+
+Every port of ``fbc_lane`` is on ``clk``. Its driver keeps the rules below.
+
+===============  ====  =====  ==============================================================
+port             dir   width  description
+===============  ====  =====  ==============================================================
+``clk``          in    1      core clock
+``rst_n``        in    1      reset, active low and synchronous. It acts at the first ``clk``
+                              edge at which it is low, and one such edge resets the lane
+``scan_en``      in    1      scan shift enable
+``scan_in``      in    2      scan chain inputs
+``scan_out``     out   2      scan chain outputs, 0 in the RTL
+``tile_ready``   out   1      the lane can take a tile. It falls in the cycle after a tile's
+                              first beat and rises at the first edge after ``rst_n`` is released
+``in_valid``     in    1      one beat, at most every second cycle
+``in_first``     in    1      with beat 0. A tile starts only while ``tile_ready`` is high, at
+                              least 192 cycles after the last beat of the tile before
+``in_data``      in    120    ``tdata[119:0]`` of the beat
+``burst_ready``  out   1      a burst is complete. It falls in the cycle after its first pull
+``burst_pull``   in    1      one beat a pull, 16 pulls a burst. A burst's first pull only
+                              while ``burst_ready`` is high, at least 48 cycles after the
+                              previous burst's last pull
+``out_valid``    out   1      two cycles after each pull
+``out_data``     out   128    the pulled beat, valid with ``out_valid``
+``out_last``     out   1      with beat 15
+===============  ====  =====  ==============================================================
+
+The lane itself needs only the ready levels. A ready falls only after the
+beat or pull that it admitted, or in reset, and ``tile_ready`` stays low at
+least until that tile's transform has ended, so a driver that keeps the spacing
+above may see both readies late. While ``rst_n`` is low the lane takes no
+beat and no pull, and ``tile_ready``, ``burst_ready``, ``out_valid`` and
+``out_last`` are 0.
+
 Memories
 ~~~~~~~~
 
@@ -462,14 +499,16 @@ lane as deep as the lane's tiles in flight (four).
 
 Dealing stops at the next tile boundary when CTRL.ENABLE is 0 in the copy,
 and after the APB reset reaches the ``clk`` domain. A stopped dealer holds
-``s_axis_tready`` low and discards nothing. A tile beyond FRAME_TILES still
-waits for the next lane's ``tile_ready``, because the discard is decided from
-its first beat.
+``s_axis_tready`` low and discards nothing. A stop ends no frame. When
+dealing resumes, tiles continue the frame's index with its own copy until a
+beat with ``tuser[0]`` set. A tile beyond FRAME_TILES still waits for the next
+lane's ``tile_ready``, because the discard is decided from its first beat.
 
 ``tile_ready`` and ``burst_ready`` reach the dealer and the write master two
-registers late. This is safe without masking, because the dealer returns to a
-lane at least 192 cycles after its last beat there, and the master returns to
-a lane at least 48 cycles after its last pull there.
+registers late. This is safe without masking, because the strict rotation
+keeps the spacing that the lane's ports ask for (section Lane ports). The
+dealer comes back to a lane only after three other whole tiles, and the
+master only after three other bursts of 16 pulls.
 
 Write master
 ~~~~~~~~~~~~
