@@ -51,7 +51,7 @@ port                   dir   width  description
 ``m_axi_awvalid``      out   1
 ``m_axi_awready``      in    1
 ``m_axi_awid``         out   4      CTRL.AXI_ID of the copy that the tile's frame took
-``m_axi_awaddr``       out   40     FRAME_BASE x 256 + 256 x tile index
+``m_axi_awaddr``       out   40     FRAME_BASE x 256 + 256 x tile index, modulo 2^40
 ``m_axi_awlen``        out   8      15 (16 beats)
 ``m_axi_awsize``       out   3      4 (16 bytes)
 ``m_axi_awburst``      out   2      1 (INCR)
@@ -86,7 +86,7 @@ port                   dir   width  description
 ``apb_pwrite``         in    1
 ``apb_paddr``          in    12     byte address; bits 1:0 are not read
 ``apb_pwdata``         in    32
-``apb_prdata``         out   32     read data in the access phase, 0 otherwise
+``apb_prdata``         out   32     read data in the access phase of a read, 0 otherwise
 ``apb_pready``         out   1      0 while the APB domain is in reset, 1 otherwise; no wait states
 ``apb_pslverr``        out   1      access phase of an unmapped address or a write to a read-only register
 ``apb_irq``            out   1      level, high while IRQ_STATUS and IRQ_ENABLE share a set bit
@@ -122,12 +122,14 @@ offset   name             access  description
 0x010    COMMIT           WO      bit 0 GO: write 1 to transfer CTRL, FRAME_BASE and FRAME_TILES
 0x014    STATUS           RO      see below
 0x018    TILES_DONE       RO      bits 15:0, bursts completed with any response, wraps
-0x01C    FRAMES_DONE      RO      bits 15:0, frames whose last burst completed, wraps
+0x01C    FRAMES_DONE      RO      bits 15:0, frames whose tile FRAME_TILES - 1 has completed
+                                  its burst, wraps. A frame that the next ``tuser[0]`` cuts
+                                  short is never counted
 0x020    BUS_ERRORS       RO      bits 15:0, B responses with ``bresp[1]`` set, wraps
 0x024    IRQ_STATUS       RW1C    bit 0 FRAME, bit 1 BUS_ERROR, bit 2 SENSOR_DONE, bit 3 SENSOR_ALARM
 0x028    IRQ_ENABLE       RW      the same bits, reset 0
 0x030    SENSOR_CTRL      RW      bit 0 ENABLE, bit 1 CHANNEL (0 temperature, 1 voltage), reset 0; bit 4 START, write 1, reads 0
-0x034    SENSOR_DATA      RO      bits 9:0 the last conversion, bit 16 its CHANNEL, bit 31 VALID, reset 0
+0x034    SENSOR_DATA      RO      bits 9:0 the last completed conversion, bit 16 its CHANNEL, bit 31 VALID, reset 0
 0x038    SENSOR_LIMIT     RW      bits 9:0, temperature alarm threshold, reset 0x3FF
 =======  ===============  ======  =================================================
 
@@ -154,6 +156,11 @@ bit      field            description
                           received its configuration copy
 3        WAIT_FRAME       after a core reset, waiting for a beat with ``tuser[0]`` set
 =======  ===============  ===========================================================
+
+While ``rst_n`` is asserted, and after its release until the ``clk`` domain
+has received its configuration copy, STATUS reads 0xC, or 0xE while a commit
+or the requested copy is pending. STATUS reaches the APB side through two-flop
+synchronizers, so it follows the ``clk`` domain by two ``pclk`` edges.
 
 Where requests meet
 -------------------
@@ -187,9 +194,14 @@ Sensor
 ------
 
 A write of 1 to SENSOR_CTRL.START, with ENABLE set, starts a conversion on
-the selected channel. START written together with ENABLE = 0 does nothing,
-and clearing ENABLE aborts a running conversion. The sensor converts in 8
-``pclk`` cycles, and its inputs and outputs are registered in the spine, so
-SENSOR_DATA takes the value with VALID set on the tenth ``pclk`` edge after
-the access phase of the START write. VALID falls when the next conversion
-starts.
+the selected channel. A conversion runs from its START write until VALID is
+set. START written together with ENABLE = 0 does nothing, and clearing ENABLE
+aborts a running conversion. The sensor converts in 8 ``pclk`` cycles, and
+its inputs and outputs are registered in the spine, so SENSOR_DATA takes the
+value with VALID set on the tenth ``pclk`` edge after the edge that completes
+the START write. VALID falls when the next conversion starts.
+
+A START whose access phase ends on the edge that sets VALID restarts the
+conversion without reporting the one that was ending, so VALID stays 0 and
+neither SENSOR_DONE nor SENSOR_ALARM is set. A write that clears ENABLE on
+that edge lets the conversion complete.
