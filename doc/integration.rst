@@ -199,6 +199,16 @@ commits a configuration with ENABLE set. The ``clk`` domain keeps its
 counts. The first APB access after the release of ``presetn`` can wait up
 to four ``pclk`` cycles on ``apb_pready``.
 
+At power-up both resets must be asserted, and ``clk`` must have at least one
+rising edge after ``rst_n`` is asserted and before ``presetn`` is released.
+Every flop but the two reset synchronizers has a synchronous reset, so until
+that edge the ``clk`` domain holds its power-up state, and an APB side
+already out of reset reads its counts and levels through the synchronizers.
+With ``clk`` started only after ``presetn`` is released, IRQ_STATUS can read
+FRAME and BUS_ERROR set with no frame done and no error. ``pclk`` needs no
+edge while ``presetn`` is asserted, because the ``clk`` side takes nothing
+from the APB side until the release of ``presetn`` has crossed to it.
+
 Software sequence
 -----------------
 
