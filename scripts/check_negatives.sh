@@ -336,15 +336,24 @@ else
 fi
 
 # reset to output table
-# A corner whose table holds no path from rst_n must fail the table.
+# A corner whose table holds no path from a gated reset, a row that names no
+# register, and a registered reset that reaches an output must each fail.
 reset_table() {
-  timeout 60 python3 flow/handoff/reset_table.py --run 000 --gated rst_n --registered presetn --out "$work/$1.rst" \
+  timeout 60 python3 flow/handoff/reset_table.py --run 000 --gated rst_n $3 --out "$work/$1.rst" \
     "SS:$2" "TT:$2" "FF:$2"
 }
-printf 'reset\toutput\tedge\tmin_ps\tmax_ps\nrst_n\ts_axis_tready\tfall\t250.00\t290.00\n' > "$work/resets_good.tsv"
-printf 'reset\toutput\tedge\tmin_ps\tmax_ps\n' > "$work/resets_none.tsv"
-passes reset_table reset_table resets_good "$work/resets_good.tsv"
-fails reset_table_none reset_table '^FAIL rst_n reaches no output' reset_table resets_none "$work/resets_none.tsv"
+header='reset\toutput\tedge\tthrough\tmin_ps\tmax_ps\n'
+printf "${header}rst_n\ts_axis_tready\tfall\tu_core_reset_sync.stage2\t250.00\t290.00\npresetn\tapb_irq\tfall\tu_apb_reset_sync.stage2\t150.00\t170.00\n" \
+  > "$work/resets_good.tsv"
+printf "$header" > "$work/resets_none.tsv"
+printf "${header}rst_n\ts_axis_tready\tfall\t\t250.00\t290.00\npresetn\tapb_irq\tfall\tu_apb_reset_sync.stage2\t150.00\t170.00\n" \
+  > "$work/resets_unnamed.tsv"
+passes reset_table reset_table resets_good "$work/resets_good.tsv" "--gated presetn"
+fails reset_table_none reset_table '^FAIL rst_n reaches no output' reset_table resets_none "$work/resets_none.tsv" "--gated presetn"
+fails reset_table_unnamed reset_table '^FAIL .*row without the register it crosses' \
+  reset_table resets_unnamed "$work/resets_unnamed.tsv" "--gated presetn"
+fails reset_table_registered reset_table '^FAIL presetn reaches an output without a clock edge' \
+  reset_table resets_registered "$work/resets_good.tsv" "--registered presetn"
 
 # timing model against the routed block
 # CI builds no model, so stand-in port tables are compared. HANDOFF_DIR,
@@ -428,13 +437,14 @@ if [ -n "${HANDOFF_DIR:-}" ]; then
       RESETS_GATED="$1" RESETS_REGISTERED="$2" TOP_SPEF="$3" RESET_TABLE="$work/resets_SS.tsv" \
       timeout 300 openroad -exit -no_splash -threads 4 flow/handoff/reset_outputs.tcl
   }
-  passes reset_outputs reset_check rst_n presetn "$HANDOFF_DIR/fbc_encoder_SS.spef"
-  # presetn acts only through registers, so as a gated reset it reaches no output
-  fails reset_presetn reset_outputs 'reset_outputs: presetn reaches no output at SS' \
-    reset_check presetn rst_n "$HANDOFF_DIR/fbc_encoder_SS.spef"
+  passes reset_outputs reset_check "rst_n presetn" "" "$HANDOFF_DIR/fbc_encoder_SS.spef"
+  # presetn reaches the APB outputs through its synchronizer's clear, so as a
+  # registered reset it fails
+  fails reset_presetn reset_outputs 'reset_outputs: presetn reaches [0-9]+ output edges at SS without a clock edge' \
+    reset_check rst_n presetn "$HANDOFF_DIR/fbc_encoder_SS.spef"
   if [ -f "$work/fbc_encoder_SS_cut.spef" ]; then
     fails reset_spef_cut reset_outputs 'read_checked_spef: 1 drivers only partly annotated' \
-      reset_check rst_n presetn "$work/fbc_encoder_SS_cut.spef"
+      reset_check "rst_n presetn" "" "$work/fbc_encoder_SS_cut.spef"
   fi
 fi
 
