@@ -274,14 +274,20 @@ mkdir -p "$flat_inputs"
 for name in top.v lane.v top.spef lane.spef; do
   echo stand-in > "$flat_inputs/$name"
 done
+printf 'chain flops first_flop last_flop scan_out_inverted leaves leaf_steps\n%s\n%s\n' \
+  '8 3890 u_lane_port_2.lane_in_data\[6\]$_DFF_P_ u_skid_buffer.wdata\[68\]$_DFF_P_ 0 465 464' \
+  '9 364 u_apb_regs.staged_base\[27\]$_SDFFE_PN0P_ u_bus_errors_sync.u_gray_sync.sync_out\[5\]$_SDFF_PN0_ 0 35 34' \
+  > "$flat_inputs/chains.rpt"
 flat_check() {
-  FLAT_CASE=$1 FLAT_UNCONSTRAINED=flow/common/flat_unconstrained.txt timeout 300 python3 scripts/flat_timing.py \
+  FLAT_CASE=$1 FLAT_UNCONSTRAINED=flow/common/flat_unconstrained.txt FLAT_TOP_CHAINS="$flat_inputs/chains.rpt" \
+    timeout 300 python3 scripts/flat_timing.py \
     --sta scripts/negatives/flat_sta.py --platform "$flat_inputs" \
     --top-netlist "$flat_inputs/top.v" --lane-netlist "$flat_inputs/lane.v" \
     --top-spef "$flat_inputs/top.spef" --lane-spef "$flat_inputs/lane.spef" \
-    --unconstrained flow/common/flat_unconstrained.txt --out "$work/flat_$1"
+    --unconstrained flow/common/flat_unconstrained.txt --top-chains "${2:-$flat_inputs/chains.rpt}" --out "$work/flat_$1"
 }
 passes flat_timing flat_check good
+fails flat_no_chains flat_timing '^ERROR .*No such file' flat_check good "$flat_inputs/missing.rpt"
 fails flat_unlisted flat_timing '^ERROR func slow: unconstrained endpoint \S+ is not listed' flat_check unlisted
 fails flat_stale flat_timing '^ERROR func slow: listed endpoint \S+ is no longer unconstrained in func' flat_check stale
 fails flat_unbounded flat_timing '^ERROR func slow: listed endpoint \S+ is not bounded by a max delay on every path' flat_check unbounded

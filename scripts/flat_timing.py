@@ -43,8 +43,26 @@ RESULT_PATTERNS = [
 ]
 
 
+# first flop of each chain of the top, from the flow's chain report
+def read_chains(path):
+    chains = {}
+    with open(path) as stream:
+        header = stream.readline().split()
+        if header[:3] != ["chain", "flops", "first_flop"]:
+            raise ValueError(f"{path} has no chain table")
+        for number, line in enumerate(stream, start=2):
+            fields = line.split()
+            if len(fields) < 3 or not fields[0].isdigit():
+                raise ValueError(f"{path} line {number} unparsed: {line.strip()}")
+            chains[fields[0]] = fields[2].replace("\\", "")
+    return chains
+
+
 # known unconstrained endpoints, {mode: {endpoint: start ports}}
-def read_listed(path):
+# The top's chains are stitched by placement, so an endpoint written
+# chain:N/PIN stands for that pin of the first flop of chain N.
+def read_listed(path, chains_path=None):
+    chains = None
     listed = {}
     with open(path) as stream:
         for number, line in enumerate(stream, start=1):
@@ -54,6 +72,15 @@ def read_listed(path):
             if len(fields) != 4 or not re.fullmatch(r"\w+", fields[0]):
                 raise ValueError(f"{path} line {number} is not 'mode endpoint starts reason'")
             mode, endpoint, starts = fields[:3]
+            chain = re.fullmatch(r"chain:(\d+)/(\w+)", endpoint)
+            if chain:
+                if chains is None:
+                    if not chains_path:
+                        raise ValueError(f"{path} line {number} names a chain, and no chain report was given")
+                    chains = read_chains(chains_path)
+                if chain.group(1) not in chains:
+                    raise ValueError(f"{path} line {number}: no chain {chain.group(1)} in {chains_path}")
+                endpoint = f"{chains[chain.group(1)]}/{chain.group(2)}"
             if endpoint in listed.setdefault(mode, {}):
                 raise ValueError(f"{path} line {number} lists {mode} {endpoint} again")
             listed[mode][endpoint] = ",".join(sorted(starts.split(",")))
@@ -202,6 +229,7 @@ parser.add_argument("--lane-spef", required=True)
 parser.add_argument("--platform", required=True, help="the ASAP7 platform folder of ORFS")
 parser.add_argument("--unconstrained", default="flow/common/flat_unconstrained.txt",
                     help="the known unconstrained endpoints of each mode, each with its reason")
+parser.add_argument("--top-chains", help="the top's scan chain report, for endpoints written chain:N/PIN")
 parser.add_argument("--out", default="build/flat_timing")
 parser.add_argument("--modes", default="func scan_shift")
 parser.add_argument("--corners", default="slow fast")
@@ -224,7 +252,7 @@ if missing:
     sys.exit(1)
 
 try:
-    args.listed = read_listed(args.unconstrained)
+    args.listed = read_listed(args.unconstrained, args.top_chains)
 except (OSError, ValueError) as error:
     print(f"ERROR {error}")
     sys.exit(1)

@@ -25,6 +25,6 @@ flat-timing:
 	cd $(FLAT_ROOT) && FLAT_ALLOW_LOADS='$(FLAT_ALLOW_LOADS)' $(PYTHON) scripts/flat_timing.py \
 	  --top-netlist $(TOP_NETLIST) --lane-netlist $(RELEASE_NETLIST) \
 	  --top-spef $(TOP_SPEF) --lane-spef $(LANE_SPEF) --unconstrained $(FLAT_UNCONSTRAINED) \
-	  --platform $(FLAT_FLOW_HOME)/platforms/asap7 --out $(FLAT_DIR) \
+	  --top-chains $(TOP_CHAINS_REPORT) --platform $(FLAT_FLOW_HOME)/platforms/asap7 --out $(FLAT_DIR) \
 	  --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' --jobs $(FLAT_JOBS) \
 	  $(if $(filter 1,$(FLAT_ALLOW_MISS)),--allow-miss)

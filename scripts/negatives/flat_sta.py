@@ -14,12 +14,23 @@ case = os.environ.get("FLAT_CASE", "good")
 if case not in ("good", "unlisted", "stale", "unbounded"):
     sys.exit(f"unknown FLAT_CASE {case}")
 
+# chain:N/PIN names the first flop of chain N in the stand-in chain report
+chains = {}
+with open(os.environ["FLAT_TOP_CHAINS"]) as stream:
+    next(stream)
+    for line in stream:
+        fields = line.split()
+        chains[fields[0]] = fields[2].replace("\\", "")
+
 rows = []
 with open(os.environ["FLAT_UNCONSTRAINED"]) as stream:
     for line in stream:
         if not line.strip() or line.startswith("#"):
             continue
         listed_mode, endpoint, starts, _ = line.split(None, 3)
+        if endpoint.startswith("chain:"):
+            number, pin = endpoint[len("chain:"):].split("/")
+            endpoint = f"{chains[number]}/{pin}"
         if listed_mode == mode:
             rows.append([endpoint, starts, "1", "900.0"])
 
