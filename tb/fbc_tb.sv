@@ -1210,7 +1210,7 @@ module fbc_tb;
     setup_t setup;
     int     reset_tile[3] = '{7, 3, 10};
     int     reset_beat[3] = '{13, 28, 1};
-    int     busy_offset[2] = '{100, 300};
+    int     busy_offset[2] = '{100, 301};
     int     checked;
     int     started;
     int     dropped;
@@ -1251,7 +1251,8 @@ module fbc_tb;
     end
 
     // Resets of two cycles land while an allocator is inside a slow tile. Four rounds in a row
-    // reach every lane, 100 cycles after its tile is dealt (the previous tile) and 300 after (that tile).
+    // reach every lane, 100 cycles after its tile is dealt (the previous tile) and 301 after (that tile).
+    // The odd offset lands the reset in the other cycle of a removal, with a slope read in flight.
     slow = slowest_tile();
     for (int round = 0; round < 8; round++) begin
       started = tiles_started;
