@@ -389,18 +389,17 @@ they follow the slope of the port's driver alone. ``make handoff`` also
 times the block and the model with every output at 1, 2, 4, 8 and 16 fF,
 and with every input but the clocks at transitions of 0 to 80 ps, and
 writes the worst difference at each point to
-``fbc_encoder_model_sweep.rpt``. In runs 026 and 029 the model stays within the
-10 ps tolerance from 1 to 4 fF at every corner. At 8 fF its output
-transition at ``m_axi_bready`` is 10.3 ps faster than the block's at SS
-and 11.2 ps at FF, and at 16 fF its transitions are up to 32.5 ps faster
-and its arrivals up to 11.1 ps earlier.
+``fbc_encoder_model_sweep.rpt``. In run 036 the model stays within the
+10 ps tolerance from 1 to 16 fF at every corner, since every output is
+driven by its port cell beside the pin. Its worst difference is an output
+transition 3.5 ps faster than the block's at 16 fF (``m_axi_awvalid``, SS).
 
 The model has no index of input transition, so its setup and hold values
-at the inputs and its combinational arcs hold for an ideal edge. In runs
-026 and 029 every corner stays within 10 ps up to a 20 ps input transition, where
-the model's setup slack is up to 8.1 ps larger than the block's, its hold
-slack up to 7.0 ps smaller and its output arrivals up to 9.7 ps earlier. A
-SoC that loads an output with more than 4 fF, or drives an input with an
+at the inputs and its combinational arcs hold for an ideal edge. In run
+036 every corner stays within 10 ps up to a 20 ps input transition, where
+the model's setup slack is up to 6.4 ps larger than the block's, its hold
+slack up to 5.5 ps smaller and its output arrivals up to 6.4 ps earlier. A
+SoC that loads an output with more than 16 fF, or drives an input with an
 edge slower than 20 ps, must time the block from its netlist and SPEF, or
 keep these differences as margin.
 
@@ -498,7 +497,9 @@ such a row fails. ``SIGNOFF_RECORD=--record`` writes the figures to
 ``runs/signoff.csv``. The whole run took 2 hours and 10 minutes for
 release 1.0 (run 021), most of it in the two detailed routes and the top's
 DRC and mutants, and 3 hours and 10 minutes for release 1.1 with its ports
-ECO (run 029).
+ECO (run 029). Called again on built folders whose inputs have not
+changed, it builds nothing and takes about 50 minutes for the two
+sign-offs and the scripts (run 036).
 
 A release is made in this order:
 
@@ -526,9 +527,10 @@ A release is made in this order:
    releases table names it.
 
 An earlier release is rebuilt by checking out its commit and running
-``make signoff``. Release 1.1's ports ECO is rebuilt only that way,
-because release 2.0 no longer has its script, its configuration
-``signoff/fbc_encoder_ports.toml`` or its make targets. The release history
+``make signoff``. Release 1.1's ports ECO is rebuilt only that way. Its
+script, its configurations and its make targets are kept in
+``eco/release_1_1``, outside the build, and run from a checkout of
+``54c71cd``. The release history
 in ``runs/`` gives each release's commit, runs and figures.
 
 Make targets
