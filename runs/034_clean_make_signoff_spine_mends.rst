@@ -71,6 +71,36 @@ gated nets are clustered by the buffer's load and not by that diameter, so
 the setting was not taken. The leaf that straddles the keep-out remains the
 weakest clock pin at TT.
 
+Spine mends and their tests
+---------------------------
+
+Each mend has a check in the testbench that was run on the RTL before the
+mend, where it failed, and passes after it (the bench's 12 runs pass in
+sign-off's bench, gatesim and mutants in this run). On the earlier RTL::
+
+   axi_order:  BENCH FAIL cycle 577: apb_irq raised for a frame before its last response
+   axi_order:  BENCH FAIL cycle 602: response 1 of another ID ahead of an older one: frame counted before its last response, FRAMES_DONE 1 with 0 frames complete
+   axi_order:  BENCH FAIL cycle 7884: W held for AWREADY: 0 of 8 bursts written and 0 outstanding after 6000 cycles, m_axi_awvalid 1 m_axi_wvalid 0
+   registers:  BENCH FAIL cycle 4857: sensor restart, 0x11 then 0x13 8 edges later, pass 0: SENSOR_DONE set at edge 10 after the first START
+   registers:  BENCH FAIL cycle 4985: sensor restart, 0x13 then 0x13 8 edges later, pass 0: SENSOR_DATA 0x800102bc at edge 12 after the first START, expected VALID 0
+   stop_idle:  BENCH FAIL cycle 6752: corner tile 11, frame 12: tile written under a copy with ENABLE 0 (awaddr 0x0011c1f000, awid 0)
+   core_reset: BENCH FAIL cycle 12195: outputs open while the clk domain is in reset, 0 clk edges after the release of rst_n: s_axis_tready 1 m_axi_awvalid 0 m_axi_wvalid 0 m_axi_bready 0
+
+The memory model now holds W beats that arrive ahead of their AW, which
+AXI4 allows, and matches each response to the oldest burst of its BID. The
+dealer's stopping commit meets a frame's first beat at 2 of the 28 offsets
+that ``stop_idle`` sweeps, so that check rests on the bench's fixed clock
+phases. The power-up part of ``core_reset`` passes on the earlier RTL in
+the RTL bench, where Verilator starts every flop at 0; it failed there
+only with random start values, and the clock-stopped pulse of the same run
+covers the fault.
+
+The reset table's script now times the synchronizers' clear arcs. On run
+034's database with ``presetn`` taken as a registered reset it stops with
+``presetn reaches 35 output edges at SS without a clock edge``, and with
+the arcs left off, as before, it stops with ``rst_n reaches no output at
+SS``, since both resets now reach their outputs only through a clear.
+
 Figures
 -------
 

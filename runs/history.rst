@@ -14,7 +14,8 @@ release  commit                      built from                                 
 1.1      ``54c71cd`` (tag ``v1.1``)  RTL, flows, constraints and sign-off        024 to 027, 029           ``fbc_lane``,
                                      configurations of ``f3c068d``                                         ``fbc_encoder``,
                                                                                                            ``fbc_encoder-ports``
-2.0      not yet made                                                                                      not signed off
+2.0      tag ``v2.0``                RTL, flows, constraints and sign-off        031 to 036                ``fbc_lane``,
+                                     configurations of ``e249e20``                                         ``fbc_encoder``
 =======  ==========================  ==========================================  ========================  ==========================
 
 Release 1.0
@@ -34,6 +35,36 @@ printed digit.
 The RTL was frozen at ``6d354d3``. The lane's RTL changed once after that,
 in ``87d86c9``, when the 104 register bits that synthesis proves constant
 were removed (run 008).
+
+Release 2.0
+-----------
+
+Release 2.0 implements the top again: a new layout with the AXI write
+address and response pins off the notch's south edge, each port's cell
+placed beside its pin and held from global placement on, 160 spare cells,
+and a build whose stages run once on a built folder. Its spine carries five
+mends. W beats are offered before the AW handshake, an AW of a new ID waits
+for the outstanding bursts of the old one, a restarted sensor conversion no
+longer reports the one it replaced, a frame's first beat and settings come
+from one configuration copy, and the stream and AXI outputs are gated by the
+synchronized core reset. The lane is release 1.1's. The lane's digest now
+counts only its own RTL, and its ``6_final.odb`` has the md5
+``9234508f...`` of runs 022, 032 and 034.
+
+Run 034, ``make signoff`` of ``eae6d8a``, built both levels from empty
+folders and failed only on a pending row with nothing under it and on flat
+timing's list, which named the old first flops of chains 8 and 9. Run 036,
+``make signoff SIGNOFF_RECORD=--record`` of ``e249e20`` in the same folders,
+built nothing and gave SIGNOFF PASS at both levels with every project
+script passing. ``signoff run --release`` then passed on each level, and
+``make handoff NOTES_TOP_RUN=036 NOTES_LANE_RUN=036`` built the hand-off
+views from the same databases. The second ``make signoff`` in a clean
+checkout, step 3 of the procedure, was not run for this release. The hold
+ECO passed the top through unchanged (``repair none``). Its figures are in
+the README and in run 036's record.
+
+Release 1.1's ports ECO is no longer built. Its script, configurations and
+targets are kept in ``eco/release_1_1`` and run from ``54c71cd``.
 
 Release 1.1
 -----------

@@ -11,7 +11,7 @@ die is an L, and its 21 macros are five SRAMs in each lane and the sensor.
 
 <img src="doc/images/fbc_encoder_top.png" width="480" alt="fbc_encoder after routing">
 
-The routed top of release 1.1 (run 029, `make handoff-picture`). Spine
+The routed top of release 2.0 (run 036, `make handoff-picture`). Spine
 cells are black and lane cells grey, and the blank areas of the lanes are
 their SRAMs. The supply straps are green (M7), blue (M8) and red (M9). The
 sensor is orange, its 6 um keep-out is the pale ring with a dashed edge,
@@ -20,101 +20,108 @@ line is the die's outline.
 
 ## Status
 
-Release 2.0 is not yet made and is not signed off. It implements the top
-again with the AXI write-address and response pins moved off the notch's
-south edge, which lies over lane 3, with every port's cell placed and held
-beside its pin, with 160 spare cells, and with a build that runs each stage
-once. It keeps the lane of release 1.1. The figures in its column come from
-run 033, the top of `54d8b44` built in a folder of its own and signed off
-without the hold ECO. Its port check passed, and sign-off passed 27 checks
-and failed only on one hold path at FF (-0.8 ps, which the hold ECO
-repairs) and on the clock slew at TT, besides the record check, which has no
-row for a scratch configuration. No clean `make signoff` of the head has been run: run 032
-reached the lane's routed database (byte for byte release 1.0's) and was
-stopped for time. The head's flow differs from run 033's only in the names
-of the spare tie nets.
+Release 2.0 is signed off. It implements the top again, as a new layout
+and not as an ECO: the AXI write-address and response pins are moved off
+the notch's south edge, which lies over lane 3, every port's cell is placed
+and held beside its pin, 160 spare cells stand in five regions, and the
+build runs each stage once. Its spine carries five mends: a burst's W beats
+no longer wait for the AW handshake, an AW whose ID differs from that of the
+outstanding bursts waits until they have completed, a restarted sensor
+conversion no longer reports the old one, a frame's first beat and its
+settings come from one configuration copy, and the stream and AXI outputs
+are gated by the synchronized core reset. The lane is release 1.1's,
+rebuilt byte for byte.
 
-Release 1.1 is signed off. Run 029, one `make signoff` from a clean
-checkout of `f3c068d`, gave SIGNOFF PASS for `fbc_lane`, for release 1.0's
-`fbc_encoder` and for the ports ECO's `fbc_encoder-ports`, and
-`signoff run --release` passed on each. Every project script passed except
-the port wire check, which is open in `signoff/pending`. The release commit
-holds the RTL, constraints, flows and sign-off configurations of `f3c068d`,
-and the hand-off views come from the ports ECO's database.
+Run 034, `make signoff` of `eae6d8a`, built both levels from empty build
+folders (the lane by its own make targets, minutes before). Run 036,
+`make signoff SIGNOFF_RECORD=--record` of `e249e20` in the same folders,
+rebuilt nothing, since no input of either flow had changed, and gave
+SIGNOFF PASS for `fbc_lane` and `fbc_encoder`, with every project script
+passing. `signoff run --release` passed on each level, and the hand-off
+views and the integration notes' tables come from run 036's databases.
+The release procedure's second `make signoff` in a clean checkout was not
+run for this release. The figures below are run 036's.
+
+Release 1.1's ports ECO is no longer part of the build. Its script,
+configurations and make targets are kept in `eco/release_1_1/` and run only
+from a checkout of `54c71cd`.
 
 | release | commit | runs | content |
 |---|---|---|---|
 | 1.0 | `d4ae3ba` (tag `v1.0`) | 021, 022 | both levels signed off |
 | 1.1 | `54c71cd` (tag `v1.1`) | 024 to 027, 029 | ports ECO on release 1.0's routed top, hold ECO's route mended, bumps on the SoC's lattice, sensor keep-out file, reset delays in the integration notes |
-| 2.0 | not yet made | pending | top implemented again with the new pin plan, port buffers held at their pins and spare cells |
+| 2.0 | the commit tagged `v2.0` | 031 to 036 | top implemented again with the new pin plan, port cells held at their pins and spare cells; the five spine mends |
 
 ## Targets and results
 
-Every figure is release 1.1's, from `f3c068d`. Run 029 printed each figure
-of runs 022 (the lane and release 1.0's top) and 026 (the ports ECO) again
-to the last digit, and the run column names the run that first gave it.
-Figures are sign-off's unless a script measures them. The release history
-in `runs/` keeps release 1.0's figures and the other corners.
+Release 1.1's figures come from `f3c068d` (run 029, which printed each
+figure of runs 022 and 026 again), and release 2.0's from `e249e20` (run
+036). Figures are sign-off's unless a script measures them. The release
+history in `runs/` keeps release 1.0's figures and the other corners.
 
 | target | requirement | release 1.1 | run | release 2.0 |
 |---|---|---|---|---|
-| tile interval | at most 64 `clk` cycles | 64.00 | 022 | pending |
-| setup, lane | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +82.9 ps at SS | 022 | pending |
-| hold, lane | every corner, 10 ps uncertainty | +10.2 ps at FF | 022 | pending |
-| setup, top | as the lane | +26.2 ps at SS | 026 | +28.5 ps at SS (033) |
-| hold, top | as the lane | +1.9 ps at FF | 026 | -0.8 ps at FF before the hold ECO (033) |
-| APB clock | 200 MHz, 150 ps setup and 10 ps hold uncertainty | setup +215.1 ps, hold +7.1 ps (release 1.0's top) | 022 | pending |
-| flat timing | both levels timed together | setup +35.1 ps, hold +1.9 ps | 026 | pending |
-| port wires | buffer or first cell within 15 um of wire of the pin | 394 of 461 ports, 18 exempt, 49 above lane 3 miss (open) | 026 | every port but the 18 exempt, at most 5.5 um (033) |
-| output transitions | at most 80 ps at SS into 4 fF | 64.5 ps (`m_axi_bready`) | 026 | 31.0 ps (`scan_out[7]`, 033) |
-| routing, DRC, LVS | no marker, no error beyond a stock block's | 0 markers, DRC 0, LVS pass | 022, 026 | 0 markers, DRC 0, LVS pass (033) |
-| outline | at most 12,600 um2 a lane, 92,400 um2 the top | lane 12,548 um2, top 92,338 um2 | 022 | pending |
-| macros | 21 | 21 | 022 | pending |
-| lane utilization | 54% | 53.5% placed | 022 | pending |
-| channels between lanes | at most 10 um | 5.376 um | 022 | pending |
-| SLVT share | at most 28% of cells | 0 of 148,695 | 029 | pending |
-| static IR drop, summed | 3% a rail, 1% in a lane and 2% at the top | VDD 1.83%, VSS 2.07%, VDD_SENSOR 0.10% | 026 | top within 2% in sign-off (033) |
-| SRAM power | 4 mW per 128x64, 3 mW per 256x32 | 2.552 to 2.563 mW (estimate) | 022 | pending |
-| cells placed | lane 29,854 planned, top about 12,500 | lane 33,251, top 15,691 | 022, 029 | pending |
-| scan | ten chains | all ten shift through | 026 | pending |
-| coverage | 90% of lines and branches | top 98.5% and 97.6%, lane 97.7% and 96.7% | 022 | pending |
-| mutants | 26 of 30, 14 of 20 in control | top 29, lane 26 of 30 | 022 | pending |
-| hand-off model | within 10 ps of the block | 2.64 ps at 4 fF, within 10 ps from 1 to 4 fF | 026 | pending |
-| power at the workload, TT | | lane 19.59 mW, top 83.6 mW | 022, 026 | pending |
+| tile interval | at most 64 `clk` cycles | 64.00 | 022 | 64.00 (036) |
+| setup, lane | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +82.9 ps at SS | 022 | +82.9 ps at SS (036) |
+| hold, lane | every corner, 10 ps uncertainty | +10.2 ps at FF | 022 | +10.2 ps at FF (036) |
+| setup, top | as the lane | +26.2 ps at SS | 026 | +47.6 ps at SS (036) |
+| hold, top | as the lane | +1.9 ps at FF | 026 | +4.2 ps at FF, with no hold ECO repair (036) |
+| APB clock | 200 MHz, 150 ps setup and 10 ps hold uncertainty | setup +215.1 ps, hold +7.1 ps (release 1.0's top) | 022 | within the top's figures, not measured apart |
+| flat timing | both levels timed together | setup +35.1 ps, hold +1.9 ps | 026 | setup +34.7 ps, hold +4.2 ps (036) |
+| port wires | buffer or first cell within 15 um of wire of the pin | 394 of 461 ports, 18 exempt, 49 above lane 3 miss (open) | 026 | every port but the 18 exempt, at most 5.5 um (036) |
+| output transitions | at most 80 ps at SS into 4 fF | 64.5 ps (`m_axi_bready`) | 026 | 29.3 ps at SS (036) |
+| routing, DRC, LVS | no marker, no error beyond a stock block's | 0 markers, DRC 0, LVS pass | 022, 026 | 0 markers, DRC 0, LVS pass (036) |
+| outline | at most 12,600 um2 a lane, 92,400 um2 the top | lane 12,548 um2, top 92,338 um2 | 022 | lane 12,548 um2, top 92,338 um2 (036) |
+| macros | 21 | 21 | 022 | 21 (036) |
+| lane utilization | 54% | 53.5% placed | 022 | 53.5% placed, the same database (036) |
+| channels between lanes | at most 10 um | 5.376 um | 022 | 5.376 um (036) |
+| SLVT share | at most 28% of cells | 0 of 148,695 | 029 | 0 of 148,332 (036) |
+| static IR drop, summed | 3% a rail, 1% in a lane and 2% at the top | VDD 1.83%, VSS 2.07%, VDD_SENSOR 0.10% | 026 | VDD 1.83%, VSS 2.07%, VDD_SENSOR 0.10% (036) |
+| SRAM power | 4 mW per 128x64, 3 mW per 256x32 | 2.552 to 2.563 mW (estimate) | 022 | 2.552 to 2.563 mW (estimate, 036) |
+| cells placed | lane 29,854 planned, top about 12,500 | lane 33,251, top 15,691 | 022, 029 | lane 33,251, top 15,328 (036) |
+| scan | ten chains | all ten shift through | 026 | all ten shift through (036) |
+| coverage | 90% of lines and branches | top 98.5% and 97.6%, lane 97.7% and 96.7% | 022 | top 98.5% and 97.6%, lane 97.7% and 96.7% (036) |
+| mutants | 26 of 30, 14 of 20 in control | top 29, lane 26 of 30 | 022 | top 29 and 17 of 20, lane 26 and 18 of 20 (036) |
+| hand-off model | within 10 ps of the block | 2.64 ps at 4 fF, within 10 ps from 1 to 4 fF | 026 | 0.36 ps at 4 fF, within 10 ps from 1 to 16 fF (036) |
+| power at the workload, TT |  | lane 19.59 mW, top 83.6 mW | 022, 026 | lane 19.59 mW, top 83.58 mW (036) |
 
 ## Closed and open
 
-Closed at the head, not yet in a release: the port wire target on run
-033's top (every port's cell within 5.5 um of wire of its pin), the build's
-stages that now rebuild nothing when called again on a built folder (the
-lane's flow, the lane release, the hold ECO and its GDS, shown on copies of
-run 029's folders; a whole second `make signoff` has not been run), and the
-changed plan's design review.
+Closed in release 2.0: the new pin plan and the port wire target on the
+new top (every non-exempt port's cell within 5.5 um of wire of its pin),
+spare cells, a build that rebuilds nothing when called again on a built
+folder (run 036), the five spine mends with a testbench check for each that
+failed before its mend, the clock slew at TT (47.4 ps against 60 ps), the
+reset table with `presetn`'s paths through its synchronizer's clear, and
+the specification gaps on STREAMS, the lane's ports, sensor timing, frames,
+addresses, STATUS in reset and clocks at power-up.
 
 Closed in release 1.1: sign-off of every level from one clean
-`make signoff`, with every project script passing but the port wire check,
-every output's transition within 80 ps at SS, the hold ECO's route, flat timing's
-unconstrained endpoints, the bumps on the SoC's lattice, the sensor's
-keep-out file and the reset delays in the integration notes. The release
-history lists what each release closed.
+`make signoff`, every output's transition within 80 ps at SS, the hold
+ECO's route, flat timing's unconstrained endpoints, the bumps on the SoC's
+lattice, the sensor's keep-out file and the reset delays in the
+integration notes. The release history lists what each release closed.
 
 Open:
 
-- Release 2.0 is not signed off. The head's `make signoff` has not run to
-  its end (run 032 stopped after the lane).
-- The clock slew at TT reaches 61.5 ps against 60 ps at 9 clock pins of the
-  new top (run 033), and its cause has not been read (`signoff/pending`).
-- The hold ECO's detailed route stopped three times on pins that have no
-  access point (DRT-1231) in run 031, on registers with no new cell beside
-  them. Run 033's top needs the ECO for one hold path at FF (-0.8 ps).
-- The spare tie nets were named as their tie cells, which broke the
-  Verilog netlist (run 033). The flow now names them apart, which has not
-  run.
-- Spare cells stand only at the top. The lane is not implemented again in
-  release 2.0 and has none.
-- The hand-off model's output transitions are 11 ps off at 8 fF and 32 ps
-  at 16 fF (release 1.1), so the model holds its 10 ps tolerance only from
-  1 to 4 fF. It has not been rebuilt from the new top.
+- The hold ECO has had nothing to repair since run 031, whose detailed
+  route stopped three times with DRT-1231 on pins of registers with no new
+  cell beside them. After two such attempts it now routes every signal net
+  again from its guides, which has not been run on a database that needs
+  it.
+- The clock leaf behind the dealer's gated copy joins registers on both
+  sides of the sensor's keep-out and is the slowest clock pin at TT (47.4 ps
+  routed, 62.5 ps on the global route's estimate, run 034).
+- The top's four mutant survivors change no port under legal inputs (run
+  035), so no test catches them.
+- An AW of a new AXI ID waits until the bursts of the old ID have
+  completed, so each change of CTRL.AXI_ID costs the time for the
+  outstanding responses to return.
+- Spare cells stand only at the top. The lane was not implemented again
+  and has none.
+- The hand-off model has no index of input transition. It holds its 10 ps
+  tolerance up to 20 ps input edges (run 036), so a slower edge needs the
+  netlist and SPEF.
 - The SRAM figures rest on the kit's abstract views and are estimates.
 
 ## Use
@@ -128,7 +135,7 @@ top's synthesis.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff` and the project's scripts on each, and fails if any of them
-failed (3 hours and 10 minutes in run 029).
+failed (3 hours and 10 minutes in run 029; 49 minutes in run 036, where every stage was current).
 `make handoff NOTES_TOP_RUN=N NOTES_LANE_RUN=M` builds the hand-off views
 into `build/handoff` and regenerates the integration notes' tables, which
 must equal the committed ones. An earlier release is rebuilt by checking out its commit (for example
