@@ -14,7 +14,7 @@ release  commit                      built from                                 
 1.1      ``54c71cd`` (tag ``v1.1``)  RTL, flows, constraints and sign-off        024 to 027, 029           ``fbc_lane``,
                                      configurations of ``f3c068d``                                         ``fbc_encoder``,
                                                                                                            ``fbc_encoder-ports``
-2.0      tag ``v2.0``                RTL, flows, constraints and sign-off        031 to 036                ``fbc_lane``,
+2.0      ``8cab2ac`` (tag ``v2.0``)  RTL, flows, constraints and sign-off        031 to 036                ``fbc_lane``,
                                      configurations of ``e249e20``                                         ``fbc_encoder``
 =======  ==========================  ==========================================  ========================  ==========================
 

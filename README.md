@@ -50,7 +50,7 @@ from a checkout of `54c71cd`.
 |---|---|---|---|
 | 1.0 | `d4ae3ba` (tag `v1.0`) | 021, 022 | both levels signed off |
 | 1.1 | `54c71cd` (tag `v1.1`) | 024 to 027, 029 | ports ECO on release 1.0's routed top, hold ECO's route mended, bumps on the SoC's lattice, sensor keep-out file, reset delays in the integration notes |
-| 2.0 | the commit tagged `v2.0` | 031 to 036 | top implemented again with the new pin plan, port cells held at their pins and spare cells; the five spine mends |
+| 2.0 | `8cab2ac` (tag `v2.0`) | 031 to 036 | top implemented again with the new pin plan, port cells held at their pins and spare cells; the five spine mends |
 
 ## Targets and results
 
