@@ -63,8 +63,8 @@ slew/scan_shift/TT          47.4 ps, the same pin
 port_skew/func/SS/clk       33.1 ps (at most 55.6), 0 of 318 port registers over
 port_skew/func/TT/clk       26.0 ps
 port_skew/func/FF/clk       22.3 ps
-port_skew/func/*/pclk       8.4, 7.3 and 6.6 ps at SS, TT and FF (at most 250)
-port_skew/scan_shift/*      as func, against 500 ps
+``port_skew/func/*/pclk``   8.4, 7.3 and 6.6 ps at SS, TT and FF (at most 250)
+``port_skew/scan_shift/*``  as func, against 500 ps
 ==========================  ==============================================================
 
 Run 033 failed two items of this check and its record named only
