@@ -560,6 +560,7 @@ module fbc_encoder (
     .awprot             (m_axi_awprot),
     .bvalid             (m_axi_bvalid),
     .bready             (bready),
+    .bid                (m_axi_bid),
     .bus_error_response (m_axi_bresp[1]),
     .tile_done          (tile_done),
     .frame_done         (frame_done),

@@ -20,6 +20,7 @@ module fbc_write_master (
   output logic [2:0]       awprot,
   input  logic             bvalid,
   output logic             bready,
+  input  logic [3:0]       bid,
   input  logic             bus_error_response,
 
   output logic             tile_done,
@@ -33,11 +34,7 @@ module fbc_write_master (
   logic [1:0]  pull_lane_q;
   logic [4:0]  pulls_left_q;
   logic [3:0]  outstanding_q;
-  logic [7:0]  last_tile_q;
-  logic [2:0]  last_write_q;
-  logic [2:0]  last_read_q;
   logic [43:0] granted_entry;
-  logic        id_free;
   logic        grant_condition;
   logic        grant;
   logic        aw_done;
@@ -54,15 +51,10 @@ module fbc_write_master (
     end
   end
 
-  // responses keep issue order only within one ID, so an AW whose ID differs
-  // from that of the outstanding bursts waits until they have all completed,
-  // which keeps the last-tile flags below in step with the responses
-  assign id_free = (outstanding_q == 4'd0) | (granted_entry[42:39] == awid);
-
   // the grant is registered to keep its wide fanout off the select logic,
   // which is safe because every term of the condition stays true until a
   // grant, and the grant itself clears the register for the next lane
-  assign grant_condition = queue_valid[grant_lane_q] & burst_ready_q[grant_lane_q] & !awvalid & (pulls_left_q == 5'd0) & (outstanding_q != 4'd8) & id_free;
+  assign grant_condition = queue_valid[grant_lane_q] & burst_ready_q[grant_lane_q] & !awvalid & (pulls_left_q == 5'd0) & (outstanding_q != 4'd8);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,20 +131,80 @@ module fbc_write_master (
     end
   end
 
-  // last-tile flags of bursts in flight, in grant order
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_write_q <= '0;
-      last_read_q  <= '0;
-    end else begin
-      last_write_q <= last_write_q + {2'd0, grant};
-      last_read_q  <= last_read_q + {2'd0, b_fire};
+  // bursts in flight, oldest first: the ID and last-tile flag of each granted
+  // burst until its response. Responses keep issue order only within one ID,
+  // so a response completes the oldest entry with its BID, and the entries
+  // above it move down one place. A grant waits for an AW handshake and at
+  // most eight bursts are outstanding, so at most eight entries are held.
+  logic [7:0]       entry_valid_q;
+  logic [7:0][3:0]  entry_id_q;
+  logic [7:0]       entry_last_q;
+  logic [7:0]       entry_match;
+  logic [7:0]       entry_taken;
+  logic [7:0]       entry_shift;
+  logic [7:0]       kept_valid;
+  logic [7:0]       entry_write;
+  logic [8:0]       next_valid;
+  logic [8:0][3:0]  next_id;
+  logic [8:0]       next_last;
+  logic             match_found;
+  logic             taken_below;
+  logic             filled_below;
+  logic             taken_last;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      entry_match[i] = entry_valid_q[i] & (entry_id_q[i] == bid);
+    end
+
+    // the oldest entry with the response's ID; a response whose ID matches
+    // none, which AXI does not allow, completes the oldest entry
+    match_found = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      entry_taken[i] = entry_match[i] & !match_found;
+      match_found    = match_found | entry_match[i];
+    end
+    if (!match_found) begin
+      entry_taken = 8'b0000_0001;
+    end
+    taken_last = |(entry_taken & entry_last_q);
+
+    // on a response, the taken entry and every entry above it take the next one's place
+    next_valid = {1'b0, entry_valid_q};
+    next_id    = {4'd0, entry_id_q};
+    next_last  = {1'b0, entry_last_q};
+    taken_below = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      taken_below    = taken_below | entry_taken[i];
+      entry_shift[i] = b_fire & taken_below;
+      kept_valid[i]  = entry_shift[i] ? next_valid[i + 1] : entry_valid_q[i];
+    end
+
+    // a grant fills the lowest empty place, since the held entries stay packed from place 0
+    filled_below = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      entry_write[i] = grant & !kept_valid[i] & filled_below;
+      filled_below   = kept_valid[i];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant) begin
-      last_tile_q[last_write_q] <= granted_entry[43];
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+    end else begin
+      entry_valid_q <= kept_valid | entry_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (entry_write[i]) begin
+        entry_id_q[i]   <= granted_entry[42:39];
+        entry_last_q[i] <= granted_entry[43];
+      end else if (entry_shift[i]) begin
+        entry_id_q[i]   <= next_id[i + 1];
+        entry_last_q[i] <= next_last[i + 1];
+      end
     end
   end
 
@@ -165,7 +217,7 @@ module fbc_write_master (
       idle       <= 1'b0;
     end else begin
       tile_done  <= b_fire;
-      frame_done <= b_fire & last_tile_q[last_read_q];
+      frame_done <= b_fire & taken_last;
       bus_error  <= b_fire & bus_error_response;
       idle       <= dealer_between & (queue_valid == 4'b0000) & !awvalid & (pulls_left_q == 5'd0) & (outstanding_q == 4'd0);
     end

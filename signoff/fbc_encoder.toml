@@ -117,8 +117,8 @@ reason = "the configuration word and the flag that answers a copy request are lo
 
 [[allow]]
 what = "unread_input"
-names = ["s_axis_tlast", "s_axis_tdata[127]", "s_axis_tdata[126]", "s_axis_tdata[125]", "s_axis_tdata[124]", "s_axis_tdata[123]", "s_axis_tdata[122]", "s_axis_tdata[121]", "s_axis_tdata[120]", "m_axi_bid", "m_axi_bresp[0]", "apb_paddr[0]", "apb_paddr[1]"]
-reason = "the interface specification leaves tlast, the top byte of a beat, the response ID, the low bit of the response and the byte offset of an APB address unread"
+names = ["s_axis_tlast", "s_axis_tdata[127]", "s_axis_tdata[126]", "s_axis_tdata[125]", "s_axis_tdata[124]", "s_axis_tdata[123]", "s_axis_tdata[122]", "s_axis_tdata[121]", "s_axis_tdata[120]", "m_axi_bresp[0]", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the interface specification leaves tlast, the top byte of a beat, the low bit of the response and the byte offset of an APB address unread"
 
 [[allow]]
 what = "constant_output"

@@ -60,7 +60,7 @@ module fbc_axi_memory (
 
   // The oldest response is held hold_cycles past its due cycle while due responses of other IDs go
   // ahead, and linger_cycles after each of those, so that a register read meets the reordering.
-  // hold_limit bounds the wait, because a master may hold back a new ID until the old one is done.
+  // hold_limit bounds the wait, so that a master that holds back a new ID until the old one is done still ends.
   bit         reorder_responses  = 1'b0;
   int         hold_cycles        = 300;
   int         linger_cycles      = 100;

@@ -2028,6 +2028,135 @@ module fbc_tb;
     end
   endtask
 
+  // Software writes FRAME_BASE, FRAME_TILES, CTRL and COMMIT every 24 pclk cycles, with CTRL.AXI_ID
+  // alternating between two IDs, while frames of two tiles arrive at full rate.
+  task automatic alternate_ids(ref bit running, input setup_t setup, input logic [3:0] other_id);
+    logic [3:0] ids[2];
+    int         changes;
+    longint     started;
+    ids     = '{setup.id, other_id};
+    changes = 0;
+    while (running) begin
+      started = pclk_edges;
+      changes++;
+      setup.id   = ids[changes % 2];
+      setup.base = setup.base + 32'h10;
+      apb_write(FRAME_BASE_ADDRESS, setup.base);
+      apb_write(FRAME_TILES_ADDRESS, {16'h0, setup.tiles});
+      apb_write(CTRL_ADDRESS, ctrl_value(setup));
+      commit();
+      while (running && pclk_edges < started + 24) begin
+        @(posedge pclk);
+      end
+    end
+  endtask
+
+  // one tile every 64 cycles while the ID changes and each response comes back 150 cycles after its
+  // burst, and frame counts that follow each frame's own last response when other IDs overtake it
+  task automatic ids_at_rate();
+    setup_t setup;
+    int     total;
+    int     first;
+    int     earlier;
+    int     id_changes;
+    longint gap;
+    longint longest;
+    real    mean;
+    bit     running;
+    bit     wrong;
+    logic [3:0] last_id;
+
+    // in order, 150 cycles late
+    total = 200;
+    u_memory.reorder_responses  = 1'b0;
+    u_memory.response_delay_min = 150;
+    u_memory.response_delay_max = 150;
+    setup = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h0, base: 32'h0B00_0000, tiles: 16'd2};
+    apply_setup(setup);
+    first = start_cycles.size();
+    earlier = bursts_checked;
+    for (int i = 0; i < total; i++) begin
+      push_tile(pick(WORKLOAD, i % set_count[WORKLOAD]), i % 2 == 0);
+    end
+    running = 1'b1;
+    fork
+      alternate_ids(running, setup, 4'h1);
+      begin
+        id_changes = 0;
+        last_id    = setup.id;
+        while (running) begin
+          @(posedge clk);
+          if (u_memory.burst_done && u_memory.burst_id != last_id) begin
+            id_changes++;
+            last_id = u_memory.burst_id;
+          end
+        end
+      end
+      begin
+        wait_drained(1'b1, total * 80 + 4000, "IDs at rate");
+        running = 1'b0;
+      end
+    join
+    if (start_cycles.size() != first + total || bursts_checked != earlier + total) begin
+      fail($sformatf("IDs at rate: %0d tiles started and %0d bursts checked, expected %0d",
+                     start_cycles.size() - first, bursts_checked - earlier, total));
+    end else begin
+      longest = 0;
+      for (int i = first + 1; i < first + total; i++) begin
+        gap = start_cycles[i] - start_cycles[i - 1];
+        longest = (gap > longest) ? gap : longest;
+      end
+      mean = real'(start_cycles[first + total - 1] - start_cycles[first]) / real'(total - 1);
+      $display("IDs at rate: mean interval %0.2f cycles, longest %0d, %0d changes of ID between bursts",
+               mean, longest, id_changes);
+      if (longest > 64 || mean > 64.0) begin
+        fail($sformatf("IDs at rate: a tile every %0.2f cycles on average and %0d at most, expected 64 while the ID changes",
+                       mean, longest));
+      end
+      if (id_changes < 20) begin
+        fail($sformatf("IDs at rate: only %0d changes of ID between bursts", id_changes));
+      end
+    end
+
+    // responses 100 to 200 cycles late, and a due response of one ID overtakes the older ones of the other
+    total = 64;
+    u_memory.reorder_responses  = 1'b1;
+    u_memory.hold_cycles        = 60;
+    u_memory.linger_cycles      = 30;
+    u_memory.response_delay_min = 100;
+    u_memory.response_delay_max = 200;
+    setup = '{enable: 1'b1, cache: 4'h3, prot: 3'h0, id: 4'h6, base: 32'h0C00_0000, tiles: 16'd2};
+    apply_setup(setup);
+    earlier = u_memory.reordered;
+    for (int i = 0; i < total; i++) begin
+      push_tile(pick(CORNER, i % set_count[CORNER]), i % 2 == 0);
+    end
+    running = 1'b1;
+    fork
+      alternate_ids(running, setup, 4'h7);
+      begin
+        wrong = 1'b0;
+        while (running) begin
+          if (!wrong) begin
+            check_frames_done("IDs at rate, reordered", wrong);
+          end
+          repeat (3) @(posedge pclk);
+        end
+      end
+      begin
+        wait_drained(1'b1, total * 200 + 4000, "IDs at rate, reordered");
+        running = 1'b0;
+      end
+    join
+    $display("IDs at rate, reordered: %0d responses returned ahead of an older one of another ID",
+             u_memory.reordered - earlier);
+    if (u_memory.reordered - earlier < 4) begin
+      fail($sformatf("IDs at rate, reordered: only %0d responses overtook an older one", u_memory.reordered - earlier));
+    end
+    expect_register(FRAMES_DONE_ADDRESS, 32'(frames_finished), "FRAMES_DONE after the reordered frames");
+    u_memory.reorder_responses = 1'b0;
+  endtask
+
   task automatic run_axi_order();
     setup_t frame_a;
     setup_t frame_b;
@@ -2135,6 +2264,8 @@ module fbc_tb;
                      bursts_checked - checked, outstanding, waited, m_axi_awvalid, m_axi_wvalid));
     end
     u_memory.address_after_data = 1'b0;
+
+    ids_at_rate();
   endtask
 
   // Each test runs in its own process. Verilator inlines every task into its caller, and a single
