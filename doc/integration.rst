@@ -251,9 +251,10 @@ so the controller may take some or all of them before it raises
 ``m_axi_awready``. W beats follow AW order, and the next AW is offered only
 after the handshake of the one before. A skid buffer at the port absorbs
 ``m_axi_wready`` falling in mid-burst. The ninth AW waits until a B
-response has been taken. An AW whose ID differs from that of the
-outstanding bursts waits until they have all completed, so the responses
-come back in issue order and ``m_axi_bid`` is not read. ``m_axi_bready``
+response has been taken. Bursts of different IDs may be outstanding
+together, and the controller may answer them in any order across IDs: each
+B response completes the oldest outstanding burst with its ``m_axi_bid``,
+and a frame is counted when its own last burst has completed. ``m_axi_bready``
 is high whenever a burst is outstanding and the ``clk`` domain is out of
 reset. ``bresp[0]`` is not read. Every burst is counted in TILES_DONE
 whatever its response, and one with ``bresp[1]`` set also in BUS_ERRORS,

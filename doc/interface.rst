@@ -64,7 +64,7 @@ port                   dir   width  description
 ``m_axi_wlast``        out   1      beat 15
 ``m_axi_bvalid``       in    1
 ``m_axi_bready``       out   1      high whenever a burst is outstanding and the ``clk`` domain is out of reset
-``m_axi_bid``          in    4      not read, as the outstanding bursts share one ID
+``m_axi_bid``          in    4      the response completes the oldest outstanding burst with this ID
 ``m_axi_bresp``        in    2      bit 1 set counts a bus error
 =====================  ====  =====  =================================================
 
@@ -75,8 +75,8 @@ AW order and do not wait for the AW handshake, so some or all of a
 burst's beats can be taken while its ``m_axi_awvalid`` waits for
 ``m_axi_awready``. The next burst's AW is offered only after that
 handshake. At most eight bursts are outstanding (AW sent, B not yet
-received), and the ninth AW waits. An AW whose ID differs from that of the
-outstanding bursts waits until they have all completed. Every burst is 256
+received), and the ninth AW waits. Bursts of different IDs may be
+outstanding together. Every burst is 256
 bytes aligned to 256 bytes, so no burst crosses a 4 KB page.
 
 Configuration, APB slave on ``pclk``
@@ -183,8 +183,10 @@ frame start while a transfer is in flight             the frame takes the whole 
                                                       beat, and the beat is taken only if that copy has ENABLE set
 SENSOR_CTRL.START while a conversion runs             the conversion restarts
 several lanes with finished bursts                    bursts leave in tile order
-B responses                                           each answers the oldest outstanding burst, since these share
-                                                      one ID and AXI4 keeps their responses in issue order
+B responses                                           each answers the oldest outstanding burst with its
+                                                      ``m_axi_bid``, since AXI4 keeps responses in issue order
+                                                      only within one ID; a frame is counted at its own last
+                                                      burst's response, whatever order other IDs answer in
 ====================================================  ==============================================================
 
 Interrupts

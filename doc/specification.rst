@@ -530,10 +530,14 @@ the lane only while the skid buffer has room for every beat in flight. AW is
 issued when a lane is granted, before the lane's first beat is pulled, and
 the next lane is granted only after the AW handshake, so W follows AW order
 without waiting for that handshake. Up to eight bursts may be outstanding,
-all with one ID. A lane whose burst carries another ID is granted only when
-every outstanding burst has completed, because AXI4 keeps responses in
-order only within one ID and the master pairs each response with the
-oldest burst's last-tile flag. A B response with ``bresp[1]`` set counts a
+of any IDs. The master keeps the ID and last-tile flag of each outstanding
+burst, oldest first, and a B response completes the oldest entry with its
+``m_axi_bid``, because AXI4 keeps responses in order only within one ID.
+Every burst of a frame carries the frame's ID, so the response that takes
+the frame's last-tile flag comes after the frame's other bursts have
+completed, and FRAMES_DONE counts the frame then, whatever order the
+responses of other IDs take. A response whose ID matches no outstanding
+burst, which AXI4 does not allow, completes the oldest. A B response with ``bresp[1]`` set counts a
 bus error, and the burst is not repeated.
 
 Configuration and status crossings

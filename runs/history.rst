@@ -14,8 +14,9 @@ release  commit                      built from                                 
 1.1      ``54c71cd`` (tag ``v1.1``)  RTL, flows, constraints and sign-off        024 to 027, 029           ``fbc_lane``,
                                      configurations of ``f3c068d``                                         ``fbc_encoder``,
                                                                                                            ``fbc_encoder-ports``
-2.0      ``8cab2ac`` (tag ``v2.0``)  RTL, flows, constraints and sign-off        031 to 036                ``fbc_lane``,
-                                     configurations of ``e249e20``                                         ``fbc_encoder``
+2.0      ``8cab2ac`` (tag ``v2.0``)  RTL, flows, constraints and sign-off        031 to 036                not signed off: no
+                                     configurations of ``e249e20``                                         ``make signoff`` from a
+                                                                                                           clean checkout passed
 =======  ==========================  ==========================================  ========================  ==========================
 
 Release 1.0
@@ -39,6 +40,11 @@ were removed (run 008).
 Release 2.0
 -----------
 
+Release 2.0 is not signed off. Sign-off is one ``make signoff`` from a
+clean checkout that builds every level and passes, and no such run passed
+for it: the run that built its levels failed, and the run that passed
+built nothing.
+
 Release 2.0 implements the top again: a new layout with the AXI write
 address and response pins off the notch's south edge, each port's cell
 placed beside its pin and held from global placement on, 160 spare cells,
@@ -58,8 +64,8 @@ timing's list, which named the old first flops of chains 8 and 9. Run 036,
 built nothing and gave SIGNOFF PASS at both levels with every project
 script passing. ``signoff run --release`` then passed on each level, and
 ``make handoff NOTES_TOP_RUN=036 NOTES_LANE_RUN=036`` built the hand-off
-views from the same databases. The second ``make signoff`` in a clean
-checkout, step 3 of the procedure, was not run for this release. The hold
+views from the same databases. No ``make signoff`` in a clean checkout,
+step 3 of the procedure, was run for this release. The hold
 ECO passed the top through unchanged (``repair none``). Its figures are in
 the README and in run 036's record.
 

@@ -20,27 +20,31 @@ line is the die's outline.
 
 ## Status
 
-Release 2.0 is signed off. It implements the top again, as a new layout
-and not as an ECO: the AXI write-address and response pins are moved off
-the notch's south edge, which lies over lane 3, every port's cell is placed
-and held beside its pin, 160 spare cells stand in five regions, and the
-build runs each stage once. Its spine carries five mends: a burst's W beats
-no longer wait for the AW handshake, an AW whose ID differs from that of the
-outstanding bursts waits until they have completed, a restarted sensor
-conversion no longer reports the old one, a frame's first beat and its
-settings come from one configuration copy, and the stream and AXI outputs
-are gated by the synchronized core reset. The lane is release 1.1's,
-rebuilt byte for byte.
+The design is not signed off. The requirements sign a design off by one
+`make signoff` from a clean checkout that builds every level and passes,
+and no such run has passed on the head. The head's write master lets
+bursts of different AXI IDs be outstanding together (from `033b59a`),
+which needs a new layout of the top; the clean `make signoff` of that
+commit is run 037, which has not ended. Release 2.0 (`8cab2ac`) is not
+signed off either: run 034, the one `make signoff` that built its levels,
+failed, and run 036, which passed, ran in run 034's build folders and
+rebuilt nothing, and no `make signoff` in a clean checkout was run for it.
+Release 1.1 (`54c71cd`) is the last release whose sign-off rests on one
+passing `make signoff` from a clean checkout (run 029). The figures below
+are run 036's for release 2.0, which have not been measured on a clean
+build.
 
-Run 034, `make signoff` of `eae6d8a`, built both levels from empty build
-folders (the lane by its own make targets, minutes before). Run 036,
-`make signoff SIGNOFF_RECORD=--record` of `e249e20` in the same folders,
-rebuilt nothing, since no input of either flow had changed, and gave
-SIGNOFF PASS for `fbc_lane` and `fbc_encoder`, with every project script
-passing. `signoff run --release` passed on each level, and the hand-off
-views and the integration notes' tables come from run 036's databases.
-The release procedure's second `make signoff` in a clean checkout was not
-run for this release. The figures below are run 036's.
+Release 2.0 implements the top again, as a new layout and not as an ECO:
+the AXI write-address and response pins are moved off the notch's south
+edge, which lies over lane 3, every port's cell is placed and held beside
+its pin, 160 spare cells stand in five regions, and the build runs each
+stage once. Its spine carries five mends: a burst's W beats no longer wait
+for the AW handshake, an AW whose ID differs from that of the outstanding
+bursts waits until they have completed (replaced at the head), a restarted
+sensor conversion no longer reports the old one, a frame's first beat and
+its settings come from one configuration copy, and the stream and AXI
+outputs are gated by the synchronized core reset. The lane is release
+1.1's, rebuilt byte for byte.
 
 Release 1.1's ports ECO is no longer part of the build. Its script,
 configurations and make targets are kept in `eco/release_1_1/` and run only
@@ -50,7 +54,7 @@ from a checkout of `54c71cd`.
 |---|---|---|---|
 | 1.0 | `d4ae3ba` (tag `v1.0`) | 021, 022 | both levels signed off |
 | 1.1 | `54c71cd` (tag `v1.1`) | 024 to 027, 029 | ports ECO on release 1.0's routed top, hold ECO's route mended, bumps on the SoC's lattice, sensor keep-out file, reset delays in the integration notes |
-| 2.0 | `8cab2ac` (tag `v2.0`) | 031 to 036 | top implemented again with the new pin plan, port cells held at their pins and spare cells; the five spine mends |
+| 2.0 | `8cab2ac` (tag `v2.0`) | 031 to 036 | top implemented again with the new pin plan, port cells held at their pins and spare cells; the five spine mends; not signed off, since no `make signoff` from a clean checkout passed on it |
 
 ## Targets and results
 
@@ -114,9 +118,6 @@ Open:
   routed, 62.5 ps on the global route's estimate, run 034).
 - The top's four mutant survivors change no port under legal inputs (run
   035), so no test catches them.
-- An AW of a new AXI ID waits until the bursts of the old ID have
-  completed, so each change of CTRL.AXI_ID costs the time for the
-  outstanding responses to return.
 - Spare cells stand only at the top. The lane was not implemented again
   and has none.
 - The hand-off model has no index of input transition. It holds its 10 ps
