@@ -134,8 +134,13 @@ module fbc_write_master (
   // bursts in flight, oldest first: the ID and last-tile flag of each granted
   // burst until its response. Responses keep issue order only within one ID,
   // so a response completes the oldest entry with its BID, and the entries
-  // above it move down one place. A grant waits for an AW handshake and at
-  // most eight bursts are outstanding, so at most eight entries are held.
+  // above it move down one place. The response is registered first, which
+  // keeps the search off the input's budget; its entry goes in the cycle
+  // after the handshake, as outstanding_q counts it down, so at a grant,
+  // which follows the previous AW handshake and needs fewer than eight
+  // bursts outstanding, at most seven entries remain and eight are enough.
+  logic             response_q;
+  logic [3:0]       response_id_q;
   logic [7:0]       entry_valid_q;
   logic [7:0][3:0]  entry_id_q;
   logic [7:0]       entry_last_q;
@@ -152,9 +157,21 @@ module fbc_write_master (
   logic             filled_below;
   logic             taken_last;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_q <= 1'b0;
+    end else begin
+      response_q <= b_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_id_q <= bid;
+  end
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      entry_match[i] = entry_valid_q[i] & (entry_id_q[i] == bid);
+      entry_match[i] = entry_valid_q[i] & (entry_id_q[i] == response_id_q);
     end
 
     // the oldest entry with the response's ID; a response whose ID matches
@@ -169,14 +186,14 @@ module fbc_write_master (
     end
     taken_last = |(entry_taken & entry_last_q);
 
-    // on a response, the taken entry and every entry above it take the next one's place
+    // on a registered response, the taken entry and every entry above it take the next one's place
     next_valid = {1'b0, entry_valid_q};
     next_id    = {4'd0, entry_id_q};
     next_last  = {1'b0, entry_last_q};
     taken_below = 1'b0;
     for (int i = 0; i < 8; i++) begin
       taken_below    = taken_below | entry_taken[i];
-      entry_shift[i] = b_fire & taken_below;
+      entry_shift[i] = response_q & taken_below;
       kept_valid[i]  = entry_shift[i] ? next_valid[i + 1] : entry_valid_q[i];
     end
 
@@ -208,7 +225,7 @@ module fbc_write_master (
     end
   end
 
-  // counter events and idle
+  // counter events and idle; idle waits for the last response's frame count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_done  <= 1'b0;
@@ -217,9 +234,10 @@ module fbc_write_master (
       idle       <= 1'b0;
     end else begin
       tile_done  <= b_fire;
-      frame_done <= b_fire & taken_last;
+      frame_done <= response_q & taken_last;
       bus_error  <= b_fire & bus_error_response;
-      idle       <= dealer_between & (queue_valid == 4'b0000) & !awvalid & (pulls_left_q == 5'd0) & (outstanding_q == 4'd0);
+      idle       <= dealer_between & (queue_valid == 4'b0000) & !awvalid & (pulls_left_q == 5'd0) & (outstanding_q == 4'd0) &
+                    !response_q;
     end
   end
 
