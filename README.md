@@ -23,7 +23,7 @@ line is the die's outline.
 The design is not signed off. The requirements sign a design off by one
 `make signoff` from a clean checkout that builds every level and passes,
 and no such run has passed on the head. The head's write master lets
-bursts of different AXI IDs be outstanding together (from `033b59a`),
+bursts of different AXI IDs be outstanding together (from `c10bd8e`),
 which needs a new layout of the top; the clean `make signoff` of that
 commit is run 037, which has not ended. Release 2.0 (`8cab2ac`) is not
 signed off either: run 034, the one `make signoff` that built its levels,
