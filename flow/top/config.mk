@@ -109,7 +109,15 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # scan_en gets a buffer tree of its own after the clock tree (post_cts.tcl)
 export SCAN_EN_TREE = 1
 export FLOW_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 8
+# Routing took about 7 ps of hold from the margin that repair left at global
+# route: the worst endpoint ended at +1.1 ps at FF in the trial top of run
+# 037 against 8 ps asked. 15 ps leaves about as much again after routing.
+export HOLD_SLACK_MARGIN = 15
+# Repair at placement and global route buffers every net whose slew comes
+# within 30% of the limit. In run 037 the lane's out_valid net ran 115 um up
+# the spine to the write master and read 348 ps at SS after routing (limit
+# 320), though no pin was within 8% of the limit on global route's estimate.
+export SLEW_MARGIN = 30
 
 # routing
 export MAX_ROUTING_LAYER = M7
