@@ -40,6 +40,7 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 034    clean make signoff, spine mends      GDS, sign-off   +47.6      0         +4.2 ps   0         0      as run 022's lane
 035    top bench against mutant survivors   bench, mutants  --         --        --        --        --     --
 036    make signoff in run 034's folders    sign-off        +47.6      0         +4.2 ps   0         0      nothing rebuilt
+037    write master IDs, trial top          sign-off        +36.2      0         +1.1 ps   0         --     2 slews over
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are
