@@ -24,8 +24,10 @@ The design is not signed off. The requirements sign a design off by one
 `make signoff` from a clean checkout that builds every level and passes,
 and no such run has passed on the head. The head's write master lets
 bursts of different AXI IDs be outstanding together (from `c10bd8e`),
-which needs a new layout of the top; the clean `make signoff` of that
-commit is run 037, which has not ended. Release 2.0 (`8cab2ac`) is not
+which needs a new layout of the top. The top's trial layout of that
+commit failed sign-off on two slews (run 037), and the top flow now
+repairs with the lane's margins (`3ebd811`); the clean `make signoff` of
+that commit is run 038, which has not ended. Release 2.0 (`8cab2ac`) is not
 signed off either: run 034, the one `make signoff` that built its levels,
 failed, and run 036, which passed, ran in run 034's build folders and
 rebuilt nothing, and no `make signoff` in a clean checkout was run for it.
