@@ -1,18 +1,18 @@
 name,figure,value
 fbc_encoder,bench_tile_interval,64
-fbc_encoder,cell_area_um2,2612.65
+fbc_encoder,cell_area_um2,2773.45
 fbc_encoder,core_area_um2,91023.3
 fbc_encoder,die_area_um2,92337.8
-fbc_encoder,excepted_endpoints,1986
+fbc_encoder,excepted_endpoints,1990
 fbc_encoder,exceptions,24
-fbc_encoder,hold_slack_ns,0.004187
+fbc_encoder,hold_slack_ns,0.005347
 fbc_encoder,max_delays_ns,16.111
 fbc_encoder,period_ns,1.111
-fbc_encoder,power_mw,83.5845
-fbc_encoder,setup_slack_ns,0.047587
-fbc_encoder,synth_cells,11917
-fbc_encoder,timed_endpoints,18570
-fbc_encoder,wire_length_um,179452
+fbc_encoder,power_mw,83.6298
+fbc_encoder,setup_slack_ns,0.042575
+fbc_encoder,synth_cells,12339
+fbc_encoder,timed_endpoints,18722
+fbc_encoder,wire_length_um,182168
 fbc_encoder-ports,bench_tile_interval,64
 fbc_encoder-ports,cell_area_um2,2603.32
 fbc_encoder-ports,core_area_um2,91023.3

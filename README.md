@@ -20,33 +20,29 @@ line is the die's outline.
 
 ## Status
 
-The design is not signed off. The requirements sign a design off by one
-`make signoff` from a clean checkout that builds every level and passes,
-and no such run has passed on the head. The head's write master lets
-bursts of different AXI IDs be outstanding together (from `c10bd8e`),
-which needs a new layout of the top. The top's trial layout of that
-commit failed sign-off on two slews (run 037), and the top flow now
-repairs with the lane's margins (`3ebd811`); the clean `make signoff` of
-that commit is run 038, which has not ended. Release 2.0 (`8cab2ac`) is not
-signed off either: run 034, the one `make signoff` that built its levels,
-failed, and run 036, which passed, ran in run 034's build folders and
-rebuilt nothing, and no `make signoff` in a clean checkout was run for it.
-Release 1.1 (`54c71cd`) is the last release whose sign-off rests on one
-passing `make signoff` from a clean checkout (run 029). The figures below
-are run 036's for release 2.0, which have not been measured on a clean
-build.
+The head's design, the RTL, flows, constraints and sign-off configurations
+of `3ebd811`, is signed off. Run 038 was one `make signoff` in a fresh
+clone of that commit with an empty build folder: it built the lane and the
+top itself, gave SIGNOFF PASS for `fbc_lane` and `fbc_encoder`, and every
+project script passed. The claim rests on that run alone, and the figures
+below are its own. It is not a release: the release procedure's commit of
+the record followed by a second clean `make signoff` was not run, and no
+tag was made.
 
-Release 2.0 implements the top again, as a new layout and not as an ECO:
-the AXI write-address and response pins are moved off the notch's south
-edge, which lies over lane 3, every port's cell is placed and held beside
-its pin, 160 spare cells stand in five regions, and the build runs each
-stage once. Its spine carries five mends: a burst's W beats no longer wait
-for the AW handshake, an AW whose ID differs from that of the outstanding
-bursts waits until they have completed (replaced at the head), a restarted
-sensor conversion no longer reports the old one, a frame's first beat and
-its settings come from one configuration copy, and the stream and AXI
-outputs are gated by the synchronized core reset. The lane is release
+Since release 2.0 the write master lets bursts of different AXI IDs be
+outstanding together. It keeps the ID and last-tile flag of each burst in
+flight and pairs a response with the oldest burst of its `m_axi_bid`, so a
+change of CTRL.AXI_ID no longer stops the lanes for the response latency;
+the block keeps one tile every 64 cycles with the ID alternating and
+responses 150 cycles late (run 037). The top was laid out again for it,
+with the lane's repair margins for slew and hold. The lane is release
 1.1's, rebuilt byte for byte.
+
+Release 2.0 (`8cab2ac`) is not signed off: run 034, the one `make signoff`
+that built its levels, failed, and run 036, which passed, ran in run 034's
+build folders and rebuilt nothing. Release 1.1 (`54c71cd`) is the last
+release whose sign-off rests on one passing `make signoff` from a clean
+checkout (run 029).
 
 Release 1.1's ports ECO is no longer part of the build. Its script,
 configurations and make targets are kept in `eco/release_1_1/` and run only
@@ -61,37 +57,42 @@ from a checkout of `54c71cd`.
 ## Targets and results
 
 Release 1.1's figures come from `f3c068d` (run 029, which printed each
-figure of runs 022 and 026 again), and release 2.0's from `e249e20` (run
-036). Figures are sign-off's unless a script measures them. The release
+figure of runs 022 and 026 again), and the head's from `3ebd811` (run
+038). Figures are sign-off's unless a script measures them. The release
 history in `runs/` keeps release 1.0's figures and the other corners.
 
-| target | requirement | release 1.1 | run | release 2.0 |
+| target | requirement | release 1.1 | run | head, `3ebd811` |
 |---|---|---|---|---|
-| tile interval | at most 64 `clk` cycles | 64.00 | 022 | 64.00 (036) |
-| setup, lane | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +82.9 ps at SS | 022 | +82.9 ps at SS (036) |
-| hold, lane | every corner, 10 ps uncertainty | +10.2 ps at FF | 022 | +10.2 ps at FF (036) |
-| setup, top | as the lane | +26.2 ps at SS | 026 | +47.6 ps at SS (036) |
-| hold, top | as the lane | +1.9 ps at FF | 026 | +4.2 ps at FF, with no hold ECO repair (036) |
+| tile interval | at most 64 `clk` cycles | 64.00 | 022 | 64.00 (038) |
+| setup, lane | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +82.9 ps at SS | 022 | +82.9 ps at SS (038) |
+| hold, lane | every corner, 10 ps uncertainty | +10.2 ps at FF | 022 | +10.2 ps at FF (038) |
+| setup, top | as the lane | +26.2 ps at SS | 026 | +42.6 ps at SS (038) |
+| hold, top | as the lane | +1.9 ps at FF | 026 | +5.3 ps at FF, with no hold ECO repair (038) |
 | APB clock | 200 MHz, 150 ps setup and 10 ps hold uncertainty | setup +215.1 ps, hold +7.1 ps (release 1.0's top) | 022 | within the top's figures, not measured apart |
-| flat timing | both levels timed together | setup +35.1 ps, hold +1.9 ps | 026 | setup +34.7 ps, hold +4.2 ps (036) |
-| port wires | buffer or first cell within 15 um of wire of the pin | 394 of 461 ports, 18 exempt, 49 above lane 3 miss (open) | 026 | every port but the 18 exempt, at most 5.5 um (036) |
-| output transitions | at most 80 ps at SS into 4 fF | 64.5 ps (`m_axi_bready`) | 026 | 29.3 ps at SS (036) |
-| routing, DRC, LVS | no marker, no error beyond a stock block's | 0 markers, DRC 0, LVS pass | 022, 026 | 0 markers, DRC 0, LVS pass (036) |
-| outline | at most 12,600 um2 a lane, 92,400 um2 the top | lane 12,548 um2, top 92,338 um2 | 022 | lane 12,548 um2, top 92,338 um2 (036) |
-| macros | 21 | 21 | 022 | 21 (036) |
-| lane utilization | 54% | 53.5% placed | 022 | 53.5% placed, the same database (036) |
-| channels between lanes | at most 10 um | 5.376 um | 022 | 5.376 um (036) |
-| SLVT share | at most 28% of cells | 0 of 148,695 | 029 | 0 of 148,332 (036) |
-| static IR drop, summed | 3% a rail, 1% in a lane and 2% at the top | VDD 1.83%, VSS 2.07%, VDD_SENSOR 0.10% | 026 | VDD 1.83%, VSS 2.07%, VDD_SENSOR 0.10% (036) |
-| SRAM power | 4 mW per 128x64, 3 mW per 256x32 | 2.552 to 2.563 mW (estimate) | 022 | 2.552 to 2.563 mW (estimate, 036) |
-| cells placed | lane 29,854 planned, top about 12,500 | lane 33,251, top 15,691 | 022, 029 | lane 33,251, top 15,328 (036) |
-| scan | ten chains | all ten shift through | 026 | all ten shift through (036) |
-| coverage | 90% of lines and branches | top 98.5% and 97.6%, lane 97.7% and 96.7% | 022 | top 98.5% and 97.6%, lane 97.7% and 96.7% (036) |
-| mutants | 26 of 30, 14 of 20 in control | top 29, lane 26 of 30 | 022 | top 29 and 17 of 20, lane 26 and 18 of 20 (036) |
+| flat timing | both levels timed together | setup +35.1 ps, hold +1.9 ps | 026 | setup +20.8 ps, hold +1.4 ps (038) |
+| port wires | buffer or first cell within 15 um of wire of the pin | 394 of 461 ports, 18 exempt, 49 above lane 3 miss (open) | 026 | every port but the 14 exempt, at most 7.5 um (038) |
+| output transitions | at most 80 ps at SS into 4 fF | 64.5 ps (`m_axi_bready`) | 026 | 28.2 ps at SS (038) |
+| routing, DRC, LVS | no marker, no error beyond a stock block's | 0 markers, DRC 0, LVS pass | 022, 026 | 0 markers, DRC 0, LVS pass (038) |
+| outline | at most 12,600 um2 a lane, 92,400 um2 the top | lane 12,548 um2, top 92,338 um2 | 022 | lane 12,548 um2, top 92,338 um2 (038) |
+| macros | 21 | 21 | 022 | 21 (038) |
+| lane utilization | 54% | 53.5% placed | 022 | 53.5% placed, the same database (038) |
+| channels between lanes | at most 10 um | 5.376 um | 022 | 5.376 um (038) |
+| SLVT share | at most 28% of cells | 0 of 148,695 | 029 | 0 of 150,064 (038) |
+| static IR drop, summed | 3% a rail, 1% in a lane and 2% at the top | VDD 1.83%, VSS 2.07%, VDD_SENSOR 0.10% | 026 | VDD 1.83%, VSS 2.07%, VDD_SENSOR 0.10% (038) |
+| SRAM power | 4 mW per 128x64, 3 mW per 256x32 | 2.552 to 2.563 mW (estimate) | 022 | 2.552 to 2.563 mW (estimate, 038) |
+| cells placed | lane 29,854 planned, top about 12,500 | lane 33,251, top 15,691 | 022, 029 | lane 33,251, top 17,060 (038) |
+| scan | ten chains | all ten shift through | 026 | all ten shift through (038) |
+| coverage | 90% of lines and branches | top 98.5% and 97.6%, lane 97.7% and 96.7% | 022 | top 98.5% and 97.7%, lane 97.7% and 96.7% (038) |
+| mutants | 26 of 30, 14 of 20 in control | top 29, lane 26 of 30 | 022 | top 29 and 17 of 20, lane 26 and 18 of 20 (038) |
 | hand-off model | within 10 ps of the block | 2.64 ps at 4 fF, within 10 ps from 1 to 4 fF | 026 | 0.36 ps at 4 fF, within 10 ps from 1 to 16 fF (036) |
-| power at the workload, TT |  | lane 19.59 mW, top 83.6 mW | 022, 026 | lane 19.59 mW, top 83.58 mW (036) |
+| power at the workload, TT |  | lane 19.59 mW, top 83.6 mW | 022, 026 | lane 19.59 mW, top 83.63 mW (038) |
 
 ## Closed and open
+
+Closed at the head: bursts of different AXI IDs outstanding together, with
+FRAMES_DONE counting each frame at its own last burst's response when IDs
+answer out of order (runs 037 and 038), and sign-off resting on one clean
+`make signoff` again (run 038).
 
 Closed in release 2.0: the new pin plan and the port wire target on the
 new top (every non-exempt port's cell within 5.5 um of wire of its pin),
@@ -115,9 +116,18 @@ Open:
   cell beside them. After two such attempts it now routes every signal net
   again from its guides, which has not been run on a database that needs
   it.
-- The clock leaf behind the dealer's gated copy joins registers on both
-  sides of the sensor's keep-out and is the slowest clock pin at TT (47.4 ps
-  routed, 62.5 ps on the global route's estimate, run 034).
+- The clock leaf behind the dealer's gated copy joined registers on both
+  sides of the sensor's keep-out in release 2.0's layout and was its
+  slowest clock pin at TT (47.4 ps routed, 62.5 ps on the global route's
+  estimate, run 034). In run 038 the slowest clock pin at TT is
+  `u_config_sync.copy_axi_id[2]` at 44.1 ps; whether that leaf still
+  straddles the keep-out was not read.
+- Thin margins in run 038: flat timing's hold at fast is +1.4 ps, on the
+  output `m_axi_wdata[42]`, which sign-off's own output hold puts at
+  +15.3 ps (the difference was not traced), and the port register skew of
+  `clk` at SS is 52.4 ps against 55.6.
+- The head is not a release: the release procedure's record commit, second
+  clean `make signoff`, release runs and tag were not made for it.
 - The top's four mutant survivors change no port under legal inputs (run
   035), so no test catches them.
 - Spare cells stand only at the top. The lane was not implemented again
@@ -138,7 +148,7 @@ top's synthesis.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff` and the project's scripts on each, and fails if any of them
-failed (3 hours and 10 minutes in run 029; 49 minutes in run 036, where every stage was current).
+failed (2 hours and 8 minutes from an empty build folder in run 038; 49 minutes in run 036, where every stage was current).
 `make handoff NOTES_TOP_RUN=N NOTES_LANE_RUN=M` builds the hand-off views
 into `build/handoff` and regenerates the integration notes' tables, which
 must equal the committed ones. An earlier release is rebuilt by checking out its commit (for example
