@@ -390,16 +390,16 @@ they follow the slope of the port's driver alone. ``make handoff`` also
 times the block and the model with every output at 1, 2, 4, 8 and 16 fF,
 and with every input but the clocks at transitions of 0 to 80 ps, and
 writes the worst difference at each point to
-``fbc_encoder_model_sweep.rpt``. In run 036 the model stays within the
+``fbc_encoder_model_sweep.rpt``. In run 038 the model stays within the
 10 ps tolerance from 1 to 16 fF at every corner, since every output is
 driven by its port cell beside the pin. Its worst difference is an output
-transition 3.5 ps faster than the block's at 16 fF (``m_axi_awvalid``, SS).
+transition 3.6 ps faster than the block's at 16 fF (``m_axi_bready``, SS).
 
 The model has no index of input transition, so its setup and hold values
 at the inputs and its combinational arcs hold for an ideal edge. In run
-036 every corner stays within 10 ps up to a 20 ps input transition, where
-the model's setup slack is up to 6.4 ps larger than the block's, its hold
-slack up to 5.5 ps smaller and its output arrivals up to 6.4 ps earlier. A
+038 every corner stays within 10 ps up to a 20 ps input transition, where
+the model's setup slack is up to 6.3 ps larger than the block's, its hold
+slack up to 5.5 ps smaller and its output arrivals up to 6.3 ps earlier. A
 SoC that loads an output with more than 16 fF, or drives an input with an
 edge slower than 20 ps, must time the block from its netlist and SPEF, or
 keep these differences as margin.

@@ -11,7 +11,7 @@ die is an L, and its 21 macros are five SRAMs in each lane and the sensor.
 
 <img src="doc/images/fbc_encoder_top.png" width="480" alt="fbc_encoder after routing">
 
-The routed top of release 2.0 (run 036, `make handoff-picture`). Spine
+The routed top of the head, `3ebd811` (run 038, `make handoff`). Spine
 cells are black and lane cells grey, and the blank areas of the lanes are
 their SRAMs. The supply straps are green (M7), blue (M8) and red (M9). The
 sensor is orange, its 6 um keep-out is the pale ring with a dashed edge,
@@ -84,7 +84,7 @@ history in `runs/` keeps release 1.0's figures and the other corners.
 | scan | ten chains | all ten shift through | 026 | all ten shift through (038) |
 | coverage | 90% of lines and branches | top 98.5% and 97.6%, lane 97.7% and 96.7% | 022 | top 98.5% and 97.7%, lane 97.7% and 96.7% (038) |
 | mutants | 26 of 30, 14 of 20 in control | top 29, lane 26 of 30 | 022 | top 29 and 17 of 20, lane 26 and 18 of 20 (038) |
-| hand-off model | within 10 ps of the block | 2.64 ps at 4 fF, within 10 ps from 1 to 4 fF | 026 | 0.36 ps at 4 fF, within 10 ps from 1 to 16 fF (036) |
+| hand-off model | within 10 ps of the block | 2.64 ps at 4 fF, within 10 ps from 1 to 4 fF | 026 | 0.41 ps at 4 fF, within 10 ps from 1 to 16 fF (038) |
 | power at the workload, TT |  | lane 19.59 mW, top 83.6 mW | 022, 026 | lane 19.59 mW, top 83.63 mW (038) |
 
 ## Closed and open
@@ -133,7 +133,7 @@ Open:
 - Spare cells stand only at the top. The lane was not implemented again
   and has none.
 - The hand-off model has no index of input transition. It holds its 10 ps
-  tolerance up to 20 ps input edges (run 036), so a slower edge needs the
+  tolerance up to 20 ps input edges (run 038), so a slower edge needs the
   netlist and SPEF.
 - The SRAM figures rest on the kit's abstract views and are estimates.
 
