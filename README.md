@@ -136,6 +136,9 @@ Open:
   tolerance up to 20 ps input edges (run 038), so a slower edge needs the
   netlist and SPEF.
 - The SRAM figures rest on the kit's abstract views and are estimates.
+- The `stop_idle` run's check of a stop that meets a frame's first beat
+  catches the meeting at only 2 of its 28 offsets (run 034), so it tests
+  that case thinly.
 
 ## Use
 
