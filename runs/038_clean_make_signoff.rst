@@ -97,3 +97,13 @@ The lane
 The lane was built from its own RTL, which has not changed since release
 1.1, and its routed database equals that of earlier runs byte for byte.
 Its figures are run 036's: setup +82.9 ps at SS, hold +10.2 ps at FF.
+
+Release runs
+------------
+
+In the same clone, ``signoff run --release`` of the lane gave SIGNOFF
+PASS with 29 checks. The top's ``signoff run --release`` was
+still running its mutants and DRC when the machine was shut down; its
+result is not on record, and its log and build folder were lost with the
+machine's cache. Neither is part of the sign-off claim, which rests on the
+``make signoff`` above. The head is not a release.
