@@ -127,7 +127,8 @@ Open:
   +15.3 ps (the difference was not traced), and the port register skew of
   `clk` at SS is 52.4 ps against 55.6.
 - The head is not a release: the release procedure's record commit, second
-  clean `make signoff`, release runs and tag were not made for it.
+  clean `make signoff` and tag were not made for it; of its release runs
+  the lane's passed and the top's was cut off without a result (run 038).
 - The top's four mutant survivors change no port under legal inputs (run
   035), so no test catches them.
 - Spare cells stand only at the top. The lane was not implemented again
