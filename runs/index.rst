@@ -42,6 +42,7 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 036    make signoff in run 034's folders    sign-off        +47.6      0         +4.2 ps   0         0      nothing rebuilt
 037    write master IDs, trial top          sign-off        +36.2      0         +1.1 ps   0         --     2 slews over
 038    clean make signoff of 3ebd811        GDS, sign-off   +42.6      0         +5.3 ps   0         0      lane as run 022's
+039    second clean make signoff, 3ebd811   GDS, sign-off   +42.6      0         +5.3 ps   0         0      as run 038
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are

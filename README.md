@@ -25,9 +25,12 @@ of `3ebd811`, is signed off. Run 038 was one `make signoff` in a fresh
 clone of that commit with an empty build folder: it built the lane and the
 top itself, gave SIGNOFF PASS for `fbc_lane` and `fbc_encoder`, and every
 project script passed. The claim rests on that run alone, and the figures
-below are its own. It is not a release: the release procedure's commit of
-the record followed by a second clean `make signoff` was not run, and no
-tag was made.
+below are its own. Run 039, a second `make signoff` in another fresh clone,
+repeated it: equal databases byte for byte, the same figures, and
+`signoff run --release` then passed at both levels on its databases. The
+head is not a release: no release was asked for, so run 039 kept
+`--record` where the release procedure asks for a plain run, no hand-off
+was built from it and no tag was made.
 
 Since release 2.0 the write master lets bursts of different AXI IDs be
 outstanding together. It keeps the ID and last-tile flag of each burst in
@@ -126,9 +129,10 @@ Open:
   output `m_axi_wdata[42]`, which sign-off's own output hold puts at
   +15.3 ps (the difference was not traced), and the port register skew of
   `clk` at SS is 52.4 ps against 55.6.
-- The head is not a release: the release procedure's record commit, second
-  clean `make signoff` and tag were not made for it; of its release runs
-  the lane's passed and the top's was cut off without a result (run 038).
+- The head is not a release and has no tag. Runs 038 and 039 and the
+  release runs on run 039's databases passed, but run 039 was made with
+  `--record` rather than as the procedure's plain run, and no hand-off was
+  built from it (run 038's, from equal databases, is committed).
 - The top's four mutant survivors change no port under legal inputs (run
   035), so no test catches them.
 - Spare cells stand only at the top. The lane was not implemented again
