@@ -5,7 +5,7 @@ SIGNOFF      ?= signoff
 
 export TMPDIR := /tmp
 
-.PHONY: all vectors model-check bench ci ci-function ci-flow clean
+.PHONY: all vectors model-check bench lane-port-bench ci ci-function ci-flow clean
 
 all: ci
 
@@ -20,6 +20,12 @@ model-check:
 bench:
 	$(SIGNOFF) run signoff/fbc_lane.toml --only lock,design,bench --out build/signoff/bench_lane
 	$(SIGNOFF) run signoff/fbc_encoder.toml --only lock,design,bench --out build/signoff/bench_top
+
+# the lane's bench at its own ports, fbc_lane_tb: an extra bench of the lane's
+# configuration, which sign-off runs in coverage and mutants only. It fails
+# on the first run that fails, and prints that run's first BENCH FAIL line.
+lane-port-bench:
+	$(SIGNOFF) run signoff/fbc_lane.toml --only design,coverage --out build/signoff/lane_port_bench
 
 -include flow/common/*.mk
 -include flow/lane/lane.mk
@@ -45,7 +51,7 @@ ci-function:
 	$(PYTHON) model/fbc_model.py check
 	$(MAKE) check-x
 	$(SIGNOFF) run signoff/fbc_encoder.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
-	$(SIGNOFF) run signoff/fbc_lane.toml --only lock,design,bench,coverage --out build/signoff/ci_lane
+	$(SIGNOFF) run signoff/fbc_lane.toml --only lock,design,bench,coverage,faults --out build/signoff/ci_lane
 
 ci-flow:
 	$(MAKE) lane-place

@@ -544,6 +544,7 @@ command                                         result
 ``make vectors``                                testbench vectors from the reference model
 ``make model-check``                            the model's self-checks
 ``make bench``                                  the testbench under sign-off, both levels
+``make lane-port-bench``                        the lane's bench at its own ports, under sign-off's coverage check
 ``make lane-place``                             the lane through placement
 ``make lane-check``                             the lane's floorplan and scan check
 ``make lane-final``                             the lane to GDS
@@ -586,9 +587,9 @@ Repository
 folder                    content
 ========================  ==========================================================================================
 ``rtl/``                  SystemVerilog, one module per file
-``tb/``                   the self-checking testbench
+``tb/``                   the self-checking testbenches: the block's, and the lane's at its own ports
 ``model/``                the reference model and the vector generator
-``tests/``                generated vectors, the four-state bench, the scan shift bench
+``tests/``                generated vectors, the four-state and scan shift benches, faults that sign-off plants
 ``models/``, ``views/``   simulation models of macros, and the sensor's LEF and Liberty
 ``flow/``                 ORFS configurations, hooks and constraints of both levels, and the hand-off views' scripts
 ``signoff/``              sign-off configurations, locked limits, bump source points and open items

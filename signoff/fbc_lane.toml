@@ -51,3 +51,18 @@ model = ["models/fbc_sensor.sv"]
 synth = "build/lane/results/asap7/fbc_lane/base/1_2_yosys.v"
 odb = "build/lane/results/asap7/fbc_lane/base/6_final.odb"
 gds = "build/lane/results/asap7/fbc_lane/base/6_final.gds"
+
+# the lane at its own ports: every beat against the reference model, and
+# out_valid and out_last in every cycle
+[[extra_bench]]
+top = "fbc_lane_tb"
+files = ["tb/fbc_lane_tb.sv"]
+plusargs = ["+set=corner", "+set=natural +gaps +seed=1", "+set=workload +gaps +seed=2"]
+
+# out_last inverted in the burst buffer: only the lane's own ports show it,
+# since the spine leaves out_last open, so the lane's port bench must fail
+[[fault]]
+name = "out_last_inverted"
+patch = "tests/faults/out_last_inverted.patch"
+command = "make lane-port-bench"
+says = "out_last 1 with beat 0 of burst 0"
