@@ -86,13 +86,17 @@ history in `runs/` keeps release 1.0's figures and the other corners.
 | cells placed | lane 29,854 planned, top about 12,500 | lane 33,251, top 15,691 | 022, 029 | lane 33,251, top 17,060 (038) |
 | scan | ten chains | all ten shift through | 026 | all ten shift through (038) |
 | coverage | 90% of lines and branches | top 98.5% and 97.6%, lane 97.7% and 96.7% | 022 | top 98.5% and 97.7%, lane 97.7% and 96.7% (038) |
-| mutants | 26 of 30, 14 of 20 in control | top 29, lane 26 of 30 | 022 | top 29 and 17 of 20, lane 26 and 18 of 20 (038) |
+| mutants | 26 of 30, 14 of 20 in control | top 29, lane 26 of 30 | 022 | top 29 and 17 of 20 (038); lane 26 and 19 of 20 with its port bench, 26 and 18 of 20 by the block's bench alone (040) |
 | hand-off model | within 10 ps of the block | 2.64 ps at 4 fF, within 10 ps from 1 to 4 fF | 026 | 0.41 ps at 4 fF, within 10 ps from 1 to 16 fF (038) |
 | power at the workload, TT |  | lane 19.59 mW, top 83.6 mW | 022, 026 | lane 19.59 mW, top 83.63 mW (038) |
 
 ## Closed and open
 
-Closed at the head: bursts of different AXI IDs outstanding together, with
+Closed at the head: a bench of the lane at its own ports, which catches
+`out_last` of the burst buffer inverted, a fault that passed every test
+before because the spine leaves `out_last` open; sign-off plants that fault
+in a copy of the project and CI runs it (run 040). Bursts of different AXI
+IDs outstanding together, with
 FRAMES_DONE counting each frame at its own last burst's response when IDs
 answer out of order (runs 037 and 038), and sign-off resting on one clean
 `make signoff` again (run 038).
@@ -125,18 +129,35 @@ Open:
   estimate, run 034). In run 038 the slowest clock pin at TT is
   `u_config_sync.copy_axi_id[2]` at 44.1 ps; whether that leaf still
   straddles the keep-out was not read.
-- Thin margins in run 038: flat timing's hold at fast is +1.4 ps, on the
-  output `m_axi_wdata[42]`, which sign-off's own output hold puts at
-  +15.3 ps (the difference was not traced), and the port register skew of
-  `clk` at SS is 52.4 ps against 55.6.
+- Thin margins in run 038: the top's hold at FF is +5.3 ps, flat
+  timing's hold at fast is +1.4 ps, on the output `m_axi_wdata[42]`, which
+  sign-off's own output hold puts at +15.3 ps (the difference was not
+  traced), and the port register skew of `clk` at SS is 52.4 ps against
+  55.6.
 - The head is not a release and has no tag. Runs 038 and 039 and the
   release runs on run 039's databases passed, but run 039 was made with
   `--record` rather than as the procedure's plain run, and no hand-off was
   built from it (run 038's, from equal databases, is committed).
 - The top's four mutant survivors change no port under legal inputs (run
   035), so no test catches them.
+- The lane's five mutant survivors have no test that catches them (run
+  040). Four change no lane port under legal inputs (run 007): a
+  coefficient bank's write enable stuck at 1, and three in the allocator's
+  uniform drop, which no tile at `STREAMS` = 12 reaches. The fifth,
+  `low_offset` inverted in the transform, moves the transform's timing by a
+  few cycles within the bounds that the specification gives, and no check
+  from the specification can see it.
+- The lane's port bench is an extra bench, which sign-off does not count
+  in coverage or mutants at a release, where the lane's control mutants
+  are 18 of 20. Its fault is planted at a release too: the faults check
+  runs `make lane-port-bench` in its copy, which runs the bench through
+  sign-off's coverage check.
 - Spare cells stand only at the top. The lane was not implemented again
   and has none.
+- The early library of the hand-off model keeps the latest library's
+  output transition tables: the two differ only in the delay tables of the
+  clock to output arcs, so a timer that reads it for hold sees the slowest
+  output edge at each corner.
 - The hand-off model has no index of input transition. It holds its 10 ps
   tolerance up to 20 ps input edges (run 038), so a slower edge needs the
   netlist and SPEF.
@@ -149,10 +170,11 @@ Open:
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model's self-checks, the four-state simulation, the testbench with coverage
-at both levels and mutants at the top, the lane flow through placement with
-its floorplan check, the negative tests of the project's checks, the scan
-shift selftest, both levels' `signoff --early`, the lane's views and the
-top's synthesis.
+at both levels and mutants at the top, the lane's bench at its own ports
+within the lane's coverage, the fault that sign-off plants in the lane,
+the lane flow through placement with its floorplan check, the negative
+tests of the project's checks, the scan shift selftest, both levels'
+`signoff --early`, the lane's views and the top's synthesis.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff` and the project's scripts on each, and fails if any of them
