@@ -20,8 +20,11 @@ line is the die's outline.
 
 ## Status
 
-The head's design, the RTL, flows, constraints and sign-off configurations
-of `3ebd811`, is signed off. Run 038 was one `make signoff` in a fresh
+The design of `3ebd811`, its RTL, flows, constraints and sign-off
+configurations, is signed off. The head has the same RTL, flows and
+constraints; `e750eeb` added a bench of the lane at its own ports and a
+planted fault to the lane's sign-off configuration (run 040), and no
+`make signoff` of that configuration is on record in this commit. Run 038 was one `make signoff` in a fresh
 clone of that commit with an empty build folder: it built the lane and the
 top itself, gave SIGNOFF PASS for `fbc_lane` and `fbc_encoder`, and every
 project script passed. The claim rests on that run alone, and the figures
