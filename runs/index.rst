@@ -44,6 +44,7 @@ run    level and purpose                    stage reached   WNS (ps)   TNS (ps) 
 038    clean make signoff of 3ebd811        GDS, sign-off   +42.6      0         +5.3 ps   0         0      lane as run 022's
 039    second clean make signoff, 3ebd811   GDS, sign-off   +42.6      0         +5.3 ps   0         0      as run 038
 040    lane port bench, out_last fault      bench, faults   --         --        --        --        --     --
+041    clean make signoff of e750eeb        GDS, sign-off   +42.6      0         +5.3 ps   0         0      figures as run 038
 =====  ===================================  ==============  =========  ========  ========  ========  =====  ==================
 
 Each run has its own record in this folder. Up to run 004, WNS and hold are

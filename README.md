@@ -11,7 +11,8 @@ die is an L, and its 21 macros are five SRAMs in each lane and the sensor.
 
 <img src="doc/images/fbc_encoder_top.png" width="480" alt="fbc_encoder after routing">
 
-The routed top of the head, `3ebd811` (run 038, `make handoff`). Spine
+The routed top of `3ebd811` (run 038, `make handoff`), whose figures the
+head's run 041 repeated; the picture was not made again from run 041. Spine
 cells are black and lane cells grey, and the blank areas of the lanes are
 their SRAMs. The supply straps are green (M7), blue (M8) and red (M9). The
 sensor is orange, its 6 um keep-out is the pale ring with a dashed edge,
@@ -20,20 +21,25 @@ line is the die's outline.
 
 ## Status
 
-The design of `3ebd811`, its RTL, flows, constraints and sign-off
-configurations, is signed off. The head has the same RTL, flows and
-constraints; `e750eeb` added a bench of the lane at its own ports and a
-planted fault to the lane's sign-off configuration (run 040), and no
-`make signoff` of that configuration is on record in this commit. Run 038 was one `make signoff` in a fresh
-clone of that commit with an empty build folder: it built the lane and the
-top itself, gave SIGNOFF PASS for `fbc_lane` and `fbc_encoder`, and every
-project script passed. The claim rests on that run alone, and the figures
-below are its own. Run 039, a second `make signoff` in another fresh clone,
-repeated it: equal databases byte for byte, the same figures, and
-`signoff run --release` then passed at both levels on its databases. The
-head is not a release: no release was asked for, so run 039 kept
-`--record` where the release procedure asks for a plain run, no hand-off
-was built from it and no tag was made.
+The head's design, the RTL, flows, constraints and sign-off configurations
+of `e750eeb`, is signed off. Run 041 was one plain `make signoff` in a
+fresh clone of that commit with an empty build folder: it built the lane
+and the top itself, gave SIGNOFF PASS for `fbc_lane` (30 checks, now with
+the planted `out_last` fault) and `fbc_encoder` (30 checks), and every
+project script passed. The claim rests on that run alone.
+
+`e750eeb` has the RTL, flows and constraints of `3ebd811`, and adds a bench
+of the lane at its own ports and a planted fault to the lane's sign-off
+configuration (run 040). The figures below are run 038's on `3ebd811`, and
+run 041 printed each of them again, except the hand-off model's, which
+come from `make handoff` and were not made from run 041. The lane's routed
+database is run 038's byte for byte; the top's databases are not, and a
+build of `3ebd811` through global routing on this machine gives run 041's,
+so the difference comes from the machine, not from the commit (run 041).
+Run 039 repeated run 038 byte for byte on the machine of its day, and
+`signoff run --release` passed at both levels on its databases. The head
+is not a release: no release was asked for, so no hand-off was built from
+run 041 and no tag was made.
 
 Since release 2.0 the write master lets bursts of different AXI IDs be
 outstanding together. It keeps the ID and last-tile flag of each burst in
@@ -64,10 +70,10 @@ from a checkout of `54c71cd`.
 
 Release 1.1's figures come from `f3c068d` (run 029, which printed each
 figure of runs 022 and 026 again), and the head's from `3ebd811` (run
-038). Figures are sign-off's unless a script measures them. The release
+038), which run 041 repeated on `e750eeb`. Figures are sign-off's unless a script measures them. The release
 history in `runs/` keeps release 1.0's figures and the other corners.
 
-| target | requirement | release 1.1 | run | head, `3ebd811` |
+| target | requirement | release 1.1 | run | head, run 038 on `3ebd811` |
 |---|---|---|---|---|
 | tile interval | at most 64 `clk` cycles | 64.00 | 022 | 64.00 (038) |
 | setup, lane | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +82.9 ps at SS | 022 | +82.9 ps at SS (038) |
@@ -102,7 +108,7 @@ in a copy of the project and CI runs it (run 040). Bursts of different AXI
 IDs outstanding together, with
 FRAMES_DONE counting each frame at its own last burst's response when IDs
 answer out of order (runs 037 and 038), and sign-off resting on one clean
-`make signoff` again (run 038).
+`make signoff` again (run 038, and run 041 for the head).
 
 Closed in release 2.0: the new pin plan and the port wire target on the
 new top (every non-exempt port's cell within 5.5 um of wire of its pin),
@@ -137,10 +143,10 @@ Open:
   sign-off's own output hold puts at +15.3 ps (the difference was not
   traced), and the port register skew of `clk` at SS is 52.4 ps against
   55.6.
-- The head is not a release and has no tag. Runs 038 and 039 and the
-  release runs on run 039's databases passed, but run 039 was made with
-  `--record` rather than as the procedure's plain run, and no hand-off was
-  built from it (run 038's, from equal databases, is committed).
+- The head is not a release and has no tag, and no hand-off was built
+  from run 041. The committed tables of the integration notes and the
+  pictures are run 038's, whose top database differs in its bytes from run
+  041's, with the same figures.
 - The top's four mutant survivors change no port under legal inputs (run
   035), so no test catches them.
 - The lane's five mutant survivors have no test that catches them (run
@@ -181,7 +187,9 @@ tests of the project's checks, the scan shift selftest, both levels'
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff` and the project's scripts on each, and fails if any of them
-failed (2 hours and 8 minutes from an empty build folder in run 038; 49 minutes in run 036, where every stage was current).
+failed (2 hours and 24 minutes from an empty build folder in run 041,
+2 hours and 8 minutes in run 038; 49 minutes in run 036, where every stage
+was current).
 `make handoff NOTES_TOP_RUN=N NOTES_LANE_RUN=M` builds the hand-off views
 into `build/handoff` and regenerates the integration notes' tables, which
 must equal the committed ones. An earlier release is rebuilt by checking out its commit (for example
