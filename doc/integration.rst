@@ -498,8 +498,9 @@ such a row fails. ``SIGNOFF_RECORD=--record`` writes the figures to
 ``runs/signoff.csv``. The whole run took 2 hours and 10 minutes for
 release 1.0 (run 021), most of it in the two detailed routes and the top's
 DRC and mutants, 3 hours and 10 minutes for release 1.1 with its ports
-ECO (run 029), and 2 hours and 8 minutes for the head of ``3ebd811`` (run
-038). Called again on built folders whose inputs have not
+ECO (run 029), 2 hours and 8 minutes for ``3ebd811`` (run 038), and 2
+hours and 24 minutes for ``e750eeb``, whose lane sign-off also plants a
+fault (run 041). Called again on built folders whose inputs have not
 changed, it builds nothing and takes about 50 minutes for the two
 sign-offs and the scripts (run 036).
 

@@ -75,3 +75,18 @@ hold ECO                        repair none; the top passes through unchanged
 
 The lane's mutants in this run, with both benches: 26 of 30 and 19 of 20
 in control, as in run 040.
+
+Release runs
+------------
+
+On run 041's databases, in the same clone, ``signoff run CONFIG --release
+--out DIR`` passed at both levels (the lane with four threads, 23:41 to
+23:59; the top with eight, 23:40 to 00:05)::
+
+   SIGNOFF PASS fbc_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS fbc_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At a release the lane's extra bench does not count in coverage or
+mutants, and the lane's faults check still planted ``out_last_inverted``
+and caught it through ``make lane-port-bench`` (100 s). No hand-off was
+built from these databases and no tag was made.

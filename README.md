@@ -26,7 +26,9 @@ of `e750eeb`, is signed off. Run 041 was one plain `make signoff` in a
 fresh clone of that commit with an empty build folder: it built the lane
 and the top itself, gave SIGNOFF PASS for `fbc_lane` (30 checks, now with
 the planted `out_last` fault) and `fbc_encoder` (30 checks), and every
-project script passed. The claim rests on that run alone.
+project script passed. The claim rests on that run alone. On its
+databases `signoff run --release` then passed at both levels, the lane's
+planted fault caught there too.
 
 `e750eeb` has the RTL, flows and constraints of `3ebd811`, and adds a bench
 of the lane at its own ports and a planted fault to the lane's sign-off
