@@ -81,7 +81,7 @@ Release runs
 
 On run 041's databases, in the same clone, ``signoff run CONFIG --release
 --out DIR`` passed at both levels (the lane with four threads, 23:41 to
-23:59; the top with eight, 23:40 to 00:05)::
+23:59; the top with eight, 23:41 to 00:05)::
 
    SIGNOFF PASS fbc_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS fbc_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
