@@ -72,8 +72,9 @@ from a checkout of `54c71cd`.
 
 Release 1.1's figures come from `f3c068d` (run 029, which printed each
 figure of runs 022 and 026 again), and the head's from `3ebd811` (run
-038), which run 041 repeated on `e750eeb`. Figures are sign-off's unless a script measures them. The release
-history in `runs/` keeps release 1.0's figures and the other corners.
+038), which run 041 repeated on `e750eeb`. Figures are sign-off's unless
+a script measures them. The release history in `runs/` keeps release 1.0's
+figures and the other corners.
 
 | target | requirement | release 1.1 | run | head, run 038 on `3ebd811` |
 |---|---|---|---|---|
@@ -107,9 +108,8 @@ Closed at the head: a bench of the lane at its own ports, which catches
 `out_last` of the burst buffer inverted, a fault that passed every test
 before because the spine leaves `out_last` open; sign-off plants that fault
 in a copy of the project and CI runs it (run 040). Bursts of different AXI
-IDs outstanding together, with
-FRAMES_DONE counting each frame at its own last burst's response when IDs
-answer out of order (runs 037 and 038), and sign-off resting on one clean
+IDs outstanding together, with FRAMES_DONE counting each frame at its own
+last burst's response when IDs answer out of order (runs 037 and 038), and sign-off resting on one clean
 `make signoff` again (run 038, and run 041 for the head).
 
 Closed in release 2.0: the new pin plan and the port wire target on the
@@ -140,7 +140,7 @@ Open:
   estimate, run 034). In run 038 the slowest clock pin at TT is
   `u_config_sync.copy_axi_id[2]` at 44.1 ps; whether that leaf still
   straddles the keep-out was not read.
-- Thin margins in run 038: the top's hold at FF is +5.3 ps, flat
+- Thin margins in runs 038 and 041: the top's hold at FF is +5.3 ps, flat
   timing's hold at fast is +1.4 ps, on the output `m_axi_wdata[42]`, which
   sign-off's own output hold puts at +15.3 ps (the difference was not
   traced), and the port register skew of `clk` at SS is 52.4 ps against
